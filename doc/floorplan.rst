@@ -71,7 +71,10 @@ outline must be derived again.
 
 Note that the flops are reset flops throughout, so a flop without a reset has its reset pin tied high. The floorplan
 keeps one tie cell for each constant (``SKIP_REPAIR_TIE_FANOUT``) because a tie cell for each of the 5,000 such pins
-would add two points.
+would add two points. After the placement stage's sizing, ``flow/ties.tcl`` splits each tie net by the loads'
+positions into groups of at most 8, the kit's fanout limit, with a tie cell at each group's centre (about 730 cells).
+A single tie net across the core also made each antenna check of the router take 15 minutes, against 13 seconds with
+the split nets (run 13).
 
 SRAM banks
 ----------
@@ -196,6 +199,10 @@ The stall copies sample ``wr_ready`` together, so they are found by name. A regi
 data and the address, as the RTL stands) is left to the placer. Without the port part, the placer pulls the write port's
 registers towards the tracker in the west.
 
+Note that the writer's address registers are left free, and spread over 1 mm of the band with the pitch copy next to
+the configuration registers in the northwest. The line times pitch product then lands in the channel between the
+north banks, where its nets must go round a bank, and misses setup after routing (runs 13 and 14).
+
 Power grid
 ----------
 
@@ -265,11 +272,19 @@ pin, fed from the net that feeds the nearest leaf buffer of a register tap, so t
 tree as the capture flops. Left on the tree, they got a tree of their own that the builder balanced with delay
 buffers at the root.
 
-The builder balances neither the trees under the clock gates against each other nor against the register taps. After
-it, ``flow/clock.tcl`` splits any tree net that has more than 8 loads, then times every leaf and puts a
-``sg13g2_buf_1`` or ``sg13g2_buf_2`` in front of each leaf that arrives more than 0.35 ns before the latest, one a
-round, until none is. Where a leaf's driver also feeds more of the tree, a ``sg13g2_buf_2`` goes in front of its flops
-alone. These rounds time the wires as Metal4.
+The builder legalizes a leaf buffer off the banks, which put the driver of some clusters in the channel between two
+banks on the far side of a bank, and it balances neither the trees under the clock gates against each other nor
+against the register taps. After it, ``flow/clock.tcl`` works in four steps:
+
+#. It splits any tree net that has more than 8 loads.
+#. It moves every leaf buffer that lies more than 100 um from the centre of its sinks to that centre.
+#. It gives the far half of the sinks of any leaf whose clock pins see more than 0.15 ns at the slow corner a
+   ``sg13g2_buf_8`` of their own, since sign-off holds clock pins to 150 ps at the typical corner.
+#. It times every leaf and puts a ``sg13g2_buf_1`` or ``sg13g2_buf_2`` in front of each leaf that arrives more than
+   0.35 ns before the latest, one a round, until none is. Where a leaf's driver also feeds more of the tree, a
+   ``sg13g2_buf_2`` goes in front of its flops alone.
+
+These rounds time the wires as Metal4.
 
 After the tree the flow reads the constraints again with ``clock_tree_built`` set, so that every port delay counts from
 the mean clock arrival at the registers, and only then repairs setup and hold. Hold repair is expected at the bank

@@ -67,7 +67,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DRW_ROOT)/flow/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(DRW_ROOT)/flow/pin_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(DRW_ROOT)/flow/supply.tcl
-export POST_RESIZE_TCL = $(DRW_ROOT)/flow/supply.tcl
+# Split the tie nets into groups of at most 8 loads by location, before legalization
+export POST_RESIZE_TCL = $(DRW_ROOT)/flow/ties.tcl
+export DRW_TIE_FANOUT = 8
 export DRW_SCAN_CHAINS = clk:11 apb_pclk:1
 
 # clock tree
@@ -82,11 +84,15 @@ export SETUP_SLACK_MARGIN = 0.0
 # routing
 # Fill after routing, so that the antenna repair has room for its diodes, and with plain
 # fill cells only, since decap cells break Metal1 spacing here.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export FILL_CELLS =
+export DRW_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_DETAIL_ROUTE_TCL = $(DRW_ROOT)/flow/fill.tcl
 
-# Repair antennas on the detailed routes only.
-# The global router's antenna check took 16 minutes a round on this block.
+# Repair antennas on the detailed routes only
+# After the diodes of the global router's repair, its reroute spent over 15 minutes on one thread in
+# maze routing and took the rule off one clock net after another.
 export SKIP_ANTENNA_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
 # finishing
 export PRE_FINAL_REPORT_TCL = $(DRW_ROOT)/flow/names.tcl

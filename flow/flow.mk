@@ -44,7 +44,7 @@ gplace: floorplan
 	@$(call flow_gate,gplace,$(FLOW_RESULTS)/3_3_place_gp.odb)
 
 place: gplace
-	@$(FLOW_STAGE) place --after gplace --settings $(FLOW_SETTINGS):setup,placement --outputs $(FLOW_RESULTS)/3_place.odb \
+	@$(FLOW_STAGE) place --after gplace --inputs $(DRW_ROOT)/flow/ties.tcl --settings $(FLOW_SETTINGS):setup,placement --outputs $(FLOW_RESULTS)/3_place.odb \
 	  -- $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@$(call flow_gate,place,$(FLOW_RESULTS)/3_place.odb)
 
@@ -54,7 +54,7 @@ cts: place
 	@$(call flow_gate,cts,$(FLOW_RESULTS)/4_cts.odb)
 
 route: cts
-	@$(FLOW_STAGE) route --after cts --inputs $(DRW_ROOT)/flow/routing.tcl \
+	@$(FLOW_STAGE) route --after cts --inputs $(DRW_ROOT)/flow/routing.tcl $(DRW_ROOT)/flow/fill.tcl \
 	  --settings $(FLOW_SETTINGS):setup,routing --outputs $(FLOW_RESULTS)/5_route.odb \
 	  -- $(FLOW_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@$(call flow_gate,route,$(FLOW_RESULTS)/5_route.odb)
@@ -102,11 +102,12 @@ views: eco
 # Whole sign-off: every stage from a clean build to the ECO's GDS, the views, the command and the own scripts
 # Each failure is printed, and the target fails unless all of them stand in signoff/pending.
 SIGNOFF_FULL = $(DRW_ROOT)/build/signoff-runs/full
+SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(FLOW_WORK)
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) views
 	@failed=""; \
-	cd $(DRW_ROOT) && signoff run signoff/drw.toml -j 8 --out $(SIGNOFF_FULL) || failed="$$failed signoff"; \
+	cd $(DRW_ROOT) && signoff run signoff/drw.toml -j 8 --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) scan-sim SCAN_DB=$(ECO_RESULTS)/6_final.odb || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) clock-check CLOCK_DB=$(ECO_RESULTS)/6_final.odb \
 	  CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || failed="$$failed clock-check"; \
