@@ -124,6 +124,102 @@ while {[llength $queue]} {
 }
 puts "clock: $split clock nets split to the fanout limit"
 
+# Move each leaf buffer to its loads
+# The builder legalizes a leaf buffer off the banks, so a cluster in the channel between two
+# banks got its driver on the far side of a bank, with up to 1,060 um of routed leaf wire.
+set queue [list [[$block findBTerm clk] getNet]]
+set moved 0
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set driver ""
+  set sinks 0
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    foreach output {X GCLK} {
+      set next [$inst findITerm $output]
+      if {$next ne "NULL" && [$next getNet] ne "NULL"} { lappend queue [$next getNet] }
+    }
+    if {[[$iterm getMTerm] getName] in {CLK A_CLK}} {
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr sinks
+    }
+  }
+  if {$driver eq "" || $sinks == 0 || $sinks != $loads || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
+  set box [$driver getBBox]
+  set x [expr {$sum_x / $sinks - [$box getDX] / 2}]
+  set y [expr {$sum_y / $sinks - [$box getDY] / 2}]
+  lassign [$driver getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) < 100 * $dbu} continue
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  incr moved
+}
+puts "clock: $moved leaf buffers moved to their loads"
+
+# Buffer the far loads of clock nets with a slow edge
+# Sign-off holds every clock pin to 150 ps at the typical corner, about 170 ps at the slow
+# one, and a leaf that spans part of a bank stack exceeds it even behind a sg13g2_buf_16.
+set slew_limit 0.15
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set queue [list [[$block findBTerm clk] getNet]]
+  set added 0
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set driver ""
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      lappend loads $iterm
+      set inst [$iterm getInst]
+      foreach output {X GCLK} {
+        set next [$inst findITerm $output]
+        if {$next ne "NULL" && [$next getNet] ne "NULL"} { lappend queue [$next getNet] }
+      }
+      if {[[$iterm getMTerm] getName] in {CLK A_CLK}} {
+        set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew > $worst} { set worst $slew }
+      }
+    }
+    if {$worst <= $slew_limit || $driver eq "" || [llength $loads] < 2} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set ordered [lsort -integer -index 1 [lmap iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y
+    }]]
+    set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach item $far {
+      lassign $item iterm distance x y
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]]
+    set name "clk_slew_${round}_$added"
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location -buffer_name $name -net_name $name
+    incr added
+  }
+  puts "clock: slew round $round, $added clock nets over [format %.3f $slew_limit] ns buffered at their far loads"
+  if {$added == 0} break
+}
+
 # Delay the early leaves towards the latest
 # The builder balances neither the gated trees against each other nor against the
 # ungated taps, so a small buffer goes in front of each leaf driver that is early, once a
