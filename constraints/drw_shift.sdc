@@ -69,3 +69,7 @@ set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 # Drop hold on core to APB paths, whose clocks have no phase relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+# Bound APB to core paths in the same way, since the configuration words cross there.
+set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+# Drop hold on APB to core paths, whose clocks have no phase relation.
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
