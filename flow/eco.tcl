@@ -34,6 +34,21 @@ proc eco_parasitics {} {
   }
 }
 
+# Count the nets over the kit's fanout limit of 8, antenna diodes aside
+# OpenSTA's own fanout count crashes in this session.
+proc fanout_violations {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { incr loads }
+    }
+    if {$loads > 8} { incr count }
+  }
+  return $count
+}
+
 # Print the figures and return the count of misses
 proc eco_figures {label} {
   set misses 0
@@ -47,9 +62,10 @@ proc eco_figures {label} {
   }
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
-  puts "eco: $label slew $slew, capacitance $capacitance, fanout $fanout violations"
-  return [expr {$misses + $slew + $capacitance + $fanout}]
+  set fanout [fanout_violations]
+  set antennas [check_antennas]
+  puts "eco: $label slew $slew, capacitance $capacitance, fanout $fanout, antenna $antennas violations"
+  return [expr {$misses + $slew + $capacitance + $fanout + $antennas}]
 }
 
 eco_parasitics
@@ -75,7 +91,20 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Legalize the new and resized cells only
+# The other cells are locked, so that their wires stay as routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Unroute each net on a new, resized or moved cell
@@ -84,6 +113,17 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+  }
+}
+
+# Route the banks' signal nets again as well
+# The router keeps its off-grid access to the mirrored banks' pins as a slanted segment,
+# which it cannot read back (DRT-1010).
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
@@ -106,7 +146,7 @@ while {[check_antennas] && $round < 3} {
 }
 
 # Fill and connect the supplies
-filler_placement $::env(FILL_CELLS)
+filler_placement $::env(DRW_FILL_CELLS)
 global_connect
 
 # Time the result on fresh parasitics
