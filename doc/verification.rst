@@ -329,7 +329,8 @@ the clock edge at the driving cell that the constraints put on the pin, so it in
 
 The port registers are the flops that the block inputs and ``wr_ready`` reach and the flops that drive ``in_ready`` and
 the write port. The check also fails when ``clk`` reaches a pin that is neither a sink nor a tree cell, or when any SRAM
-clock pin is not on the tree.
+clock pin is not on the tree. Antenna diodes on clock nets are counted and printed, and count neither as foreign pins
+nor towards the fanout.
 
 Not covered by these scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -43,6 +43,7 @@ set others {}
 set widest 0
 set widest_net ""
 set buffers 0
+set diodes 0
 while {[llength $queue]} {
   set queue [lassign $queue net]
   set fanout 0
@@ -56,6 +57,9 @@ while {[llength $queue]} {
       lappend sinks $iterm
     } elseif {[regexp {^sg13g2_s?df} $master] && $pin eq "CLK"} {
       lappend sinks $iterm
+    } elseif {[regexp {^sg13g2_antenna} $master]} {
+      incr diodes
+      incr fanout -1
     } elseif {[regexp {^sg13g2_(buf|inv|s?lgcp)} $master]} {
       if {[regexp {^sg13g2_(buf|inv)} $master]} { incr buffers }
       foreach output [$inst getITerms] {
@@ -71,7 +75,7 @@ while {[llength $queue]} {
   }
 }
 set macros [llength [lsearch -all -inline [lmap iterm $sinks {[[$iterm getInst] getMaster] isBlock}] 1]]
-puts "clock_check: clk reaches [llength $sinks] clock pins ([expr {[llength $sinks] - $macros}] flops, $macros SRAMs) through $buffers buffers"
+puts "clock_check: clk reaches [llength $sinks] clock pins ([expr {[llength $sinks] - $macros}] flops, $macros SRAMs) through $buffers buffers, with $diodes antenna diodes"
 verdict [expr {[llength $others] == 0}] "clk reaches no other pins[expr {[llength $others] ? ": [lrange $others 0 4]" : ""}]"
 verdict [expr {$macros == 8}] "all 8 SRAM clock pins are on the clk tree ($macros)"
 verdict [expr {$buffers > 0 && $widest <= $max_tree_fanout}] \
