@@ -16,3 +16,4 @@ eleven chains detailed placement,10_bank_registers_and_eleven_chains,detailed pl
 eleven chains clock tree,10_bank_registers_and_eleven_chains,clock tree,31110,653006,58.9,-0.043,-0.67,0.014,,not run
 trunk with leaf balancing,11_clock_trunk,clock tree,33049,685992,61,-0.408,-1.65,-0.195,,not run
 first route,12_first_route,detailed route and antenna repair (final stage not reached),,,,0.019,,,0,0
+first GDS,13_tie_nets_and_first_gds,final (GDS),34227,694478,61.3,-3.088,-14.78,-0.034 (fast),0,0
