@@ -119,15 +119,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Route the banks' signal nets again as well
-# The router keeps its off-grid access to the mirrored banks' pins as a slanted segment,
-# which it cannot read back (DRT-1010).
+# Route the nets of the bank pins and of the block's ports again as well
+# The router keeps its off-grid access to those pins as a slanted segment, which it
+# cannot read back (DRT-1010).
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
   }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
 }
 foreach net [dict values $changed] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
