@@ -140,12 +140,26 @@ puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental
 
 # Route the changed nets and repair antennas
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+# The rounds are bounded, and the ECO fails when the router leaves any violation.
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+set route_args [list -output_drc $drc_report -droute_end_iter 3 -verbose 1]
+proc eco_route {arguments report} {
+  detailed_route {*}$arguments
+  set violations 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  if {$violations > 0} {
+    utl::error FLW 932 "The ECO's detailed route left $violations violations, see $report."
+  }
+}
+eco_route $route_args $drc_report
 set round 0
 while {[check_antennas] && $round < 3} {
   repair_antennas
-  detailed_route {*}$route_args
+  eco_route $route_args $drc_report
   incr round
 }
 

@@ -21,7 +21,7 @@ flow_gate = echo "gate: $(1)" && $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_GATE) RUN_LO
   GATE_LOG=$(FLOW_LOGS)/gate_$(1) && grep -q '^gate: $(1) passed' $(FLOW_LOGS)/gate_$(1).log
 
 .PHONY: synth floorplan gplace place cts early floorplan-check floorplan-check-case gate-case ci flow-report flow-image
-.PHONY: run-floorplan route final eco run-eco views signoff route-image
+.PHONY: run-floorplan route final eco run-eco views run-views signoff route-image
 
 # Stages: each builds only when the content of its inputs changed, and its gate always runs
 synth:
@@ -89,6 +89,9 @@ VIEWS = $(DRW_ROOT)/build/views
 VIEWS_SOURCE ?= $(ECO_RESULTS)
 VIEWS_CORNERS = slow fast
 views: eco
+	$(MAKE) --no-print-directory -f $(DRW_ROOT)/flow/flow.mk run-views DRW_RTL=$(DRW_RTL) FLOW_WORK=$(FLOW_WORK) VIEWS_SOURCE=$(VIEWS_SOURCE)
+
+run-views:
 	mkdir -p $(VIEWS)
 	cp $(VIEWS_SOURCE)/6_final.gds $(VIEWS)/drw.gds
 	cp $(DRW_ROOT)/constraints/drw_func.sdc $(VIEWS)/drw_func.sdc
@@ -99,21 +102,26 @@ views: eco
 	done
 	@ls -l $(VIEWS)
 
-# Whole sign-off: every stage from a clean build to the ECO's GDS, the views, the command and the own scripts
+# Whole sign-off: every stage from a clean build to the GDS, the ECO round, the views, the command and the own scripts
+# When the ECO round fails, the routed database before it is judged and handed off, and the failure is listed.
 # Each failure is printed, and the target fails unless all of them stand in signoff/pending.
 SIGNOFF_FULL = $(DRW_ROOT)/build/signoff-runs/full
 SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(FLOW_WORK)
-	$(MAKE) --no-print-directory -C $(DRW_ROOT) views
-	@failed=""; \
-	cd $(DRW_ROOT) && signoff run signoff/drw.toml -j 8 --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory -C $(DRW_ROOT) scan-sim SCAN_DB=$(ECO_RESULTS)/6_final.odb || failed="$$failed scan-sim"; \
-	$(MAKE) --no-print-directory -C $(DRW_ROOT) clock-check CLOCK_DB=$(ECO_RESULTS)/6_final.odb \
-	  CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || failed="$$failed clock-check"; \
+	$(MAKE) --no-print-directory -C $(DRW_ROOT) final
+	@failed=""; stage=eco; \
+	$(MAKE) --no-print-directory -C $(DRW_ROOT) eco || { failed="$$failed eco"; stage=base; \
+	  echo "signoff: the ECO round failed, so the routed database before it is judged"; }; \
+	results=$(FLOW_WORK)/results/ihp-sg13g2/drw/$$stage; \
+	$(MAKE) --no-print-directory -C $(DRW_ROOT) run-views VIEWS_SOURCE=$$results || failed="$$failed views"; \
+	(cd $(DRW_ROOT) && signoff run signoff/drw.toml -D stage=$$stage -j 8 --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS)) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory -C $(DRW_ROOT) scan-sim SCAN_DB=$$results/6_final.odb || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory -C $(DRW_ROOT) clock-check CLOCK_DB=$$results/6_final.odb \
+	  CLOCK_SPEF=$$results/6_final.spef || failed="$$failed clock-check"; \
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) xcheck || failed="$$failed xcheck"; \
 	for item in $$failed; do grep -q "^$$item " $(DRW_ROOT)/signoff/pending || { echo "signoff: $$item failed and is not pending"; exit 1; }; done; \
-	echo "signoff: done, failed:$${failed:- none}"
+	echo "signoff: done on the $$stage database, failed:$${failed:- none}"
 
 # Layout picture of the routed design for the records
 ROUTE_PICTURE = $(DRW_ROOT)/runs/drw_route.png
