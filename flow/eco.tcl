@@ -142,15 +142,17 @@ global_route -end_incremental
 # Route the changed nets and repair antennas
 # The rounds are bounded, and the ECO fails when the router leaves any violation.
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+file mkdir $::env(REPORTS_DIR)
 set route_args [list -output_drc $drc_report -droute_end_iter 3 -verbose 1]
 proc eco_route {arguments report} {
+  file delete $report
   detailed_route {*}$arguments
-  set violations 0
-  if {[file exists $report]} {
-    set handle [open $report]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
+  if {![file exists $report]} {
+    utl::error FLW 933 "The ECO's detailed route wrote no report $report."
   }
+  set handle [open $report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
   if {$violations > 0} {
     utl::error FLW 932 "The ECO's detailed route left $violations violations, see $report."
   }
