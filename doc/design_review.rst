@@ -87,12 +87,14 @@ requirements.
      - The clock insertion budget summed to exactly 2.7 ns before the 5% derate.
      - high
      - The tree is planned at 2.3 ns and the cap is checked with derates.
-     - the insertion and skew script after the clock tree (not run yet)
+     - ``make clock-check`` with the routed SPEF: 2.826 ns and 0.713 ns in run 14, over both caps (open, listed in
+       ``signoff/pending``)
    * - R14
      - ``in_ready`` driven from the east edge spent its 4.15 ns on clock latency and 1.5 mm of wire.
      - high
      - A west copy of ``wr_ready_q`` samples the port and drives ``in_ready``.
-     - the ``in_ready`` path in sign-off timing at the slow corner (not run yet), and ``test=stalls``
+     - the ``in_ready`` path at the slow corner with the routed SPEF, +2.94 ns against its 2.9 ns budget (run 14), and
+       ``test=stalls``
    * - V1
      - A picture could start with half-written registers: the transfer loaded whatever software had written so far, or
        the cleared values after an APB reset.

@@ -39,6 +39,11 @@ clocks must run while they are asserted.
 Budgets
 -------
 
+Note that both constraint files source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, which puts each port
+delay on the mean clock arrival at the port registers. In a top-level run without that tool, put the port delays on the clock itself and add
+the block's mean register arrival from ``make clock-check`` (2.286 ns at the slow corner, run 14) to the budgets
+below.
+
 The block was closed against these port budgets, measured from the mean clock arrival at the block's port registers.
 
 .. list-table::

@@ -4,36 +4,39 @@ Bukoba-DRW is the reference writer of a low-cost HD set-top decoder. It takes ea
 4:2:0 MPEG-2 picture, decimates it 2:1 in both directions with a separable 6-tap filter that matches the reference
 model bit for bit, and writes the quarter-size result to the frame store as the decoder's only reference picture. It
 is one flat block, `drw`, in IHP SG13G2 at 137.5 MHz, with eight 256x32 single-port SRAMs, four filter lanes in each
-direction and about 33,000 placed cells.
+direction and about 35,000 placed cells.
 
-![drw after placement](runs/drw_place.png)
+![drw after routing](runs/drw_route.png)
 
 The block is **not signed off**. Closed: the full RTL with its bench, coverage and mutants, the floorplan, scan and
-placement, the clock trunk and a clean detailed route. Open: the clock insertion and skew caps, setup and hold after
-the tree, the antenna repair and everything after it (GDS, views, ECO, IR drop, DRC, LVS and the whole sign-off run).
+placement, the clock trunk, routing with no overflow, router violation or antenna violation, a GDS that passes DRC and
+LVS, the hand-off views, and a whole `signoff run` in both modes from a clean checkout. Open: setup on the writer's
+address stages, the clock insertion and skew caps, the clock-pin slew limit, and an ECO round that routes cleanly.
 Every open item is listed in `signoff/pending` or below.
 
 ## Targets and results
 
-The RTL is frozen at commit `33457c1`. The latest flow run reached detailed routing with no router violation, but its
-antenna repair did not finish, so there is no GDS yet and `signoff run` has not been run whole. Figures from before
-routing use placement estimates of the wires. Runs 11 and 12 were made with the RTL of `33457c1` and the flow
-scripts committed in `418b987`.
+The RTL is frozen at commit `33457c1`. The figures of run 14 come from `make signoff` on a clean checkout of commit
+`8c85fba`, whose ECO script was brought to `f3553c8` before the ECO stage began. Its ECO round failed, so the routed
+database before it was judged and handed off.
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock at slow (1.08 V, 125 C) with 5% OCV | 7.2727 ns, 220 ps setup uncertainty | WNS -0.408 ns, TNS -1.65 ns after the tree and repair; +0.019 ns on the global routes | runs 11 and 12 |
-| hold at slow and fast | 50 ps uncertainty | -0.064 ns at slow, -0.195 ns at fast after the tree; 18 hold buffers added at global route | runs 11 and 12 |
-| APB clock | 20 ns, 400 ps uncertainty | constrained; `signoff run --early` passes lock, sdc, constrained and exceptions | CI |
+| core clock at slow (1.08 V, 125 C) with 5% OCV | 7.2727 ns, 220 ps setup uncertainty | WNS -1.974 ns, TNS -25.95 ns on 35 endpoints, all on the writer's address stages (open) | run 14 |
+| hold at slow and fast | 50 ps uncertainty | -0.031 ns at slow, -0.015 ns at typical and -0.033 ns at fast, on 2 to 12 scan endpoints (open) | run 14 |
+| APB clock | 20 ns, 400 ps uncertainty | met in func; in shift, setup -0.008 ns from `apb_presetn` to `apb_prdata[13]` (open) | run 14 |
 | throughput | `block_cycles * lanes` at most 32 | 8.000 x 4 = 32.0 over a whole macroblock row | bench `test=workload` |
 | outline | 3:2 at 53% starting utilization, fixed at RTL freeze | 1655.64 x 1103.76 um die, 53.01% at sizing, 53.18% with the frozen RTL | run 04, `make floorplan-check` |
-| scan | balanced chains over both domains | 11 chains of 467 flops on `clk`, 1 of 472 on `apb_pclk` (within 1.1%) | `make floorplan-check`, `make scan-sim` |
+| scan | balanced chains over both domains | 11 chains of 467 flops on `clk`, 1 of 472 on `apb_pclk` (within 1.1%) | `make floorplan-check`, `make scan-sim` on the final netlist (run 14) |
 | pins | input west, write port east, APB and scan north, `clk` at the south-west corner | held by `make floorplan-check` | CI |
-| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | held by `make floorplan-check` | CI |
-| clock insertion at slow | at most 2.7 ns from the corner pin, skew at most 0.6 ns | 2.880 ns and 0.632 ns with the trunk (open) | run 11, `make clock-check` |
-| routing | no overflow, no violation | no overflow (27.6% of capacity), 0 router violations, antenna repair unfinished (open) | run 12 |
-| static IR drop | at most 3% per rail | not run | |
-| planned size | about 32,000 placed cells | 33,049 after the tree and repair | run 11 |
+| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | held by `make floorplan-check` and sign-off's routing check | CI, run 14 |
+| clock insertion at slow | at most 2.7 ns from the corner pin, skew at most 0.6 ns | 2.826 ns and 0.713 ns with the flow's SPEF (open); the port registers lie within -0.173/+0.193 ns of the mean, and sign-off's port-register check finds the luma capture registers 0.563 ns from the mean (open) | run 14, `make clock-check` |
+| clock pins | 150 ps at typical | 3 of 5,609 pins at up to 157.4 ps (open) | run 14 |
+| routing | no overflow, no violation | no overflow (27.96% of capacity), 0 router violations, no antenna violation | run 14 |
+| DRC and LVS | the kit's decks, no waiver | 0 DRC markers, LVS clean | run 14 |
+| static IR drop | at most 3% per rail | 0.19% (2.3 mV) | run 14 |
+| power | on the bench workload | 57.94 mW at 7.2727 ns | run 14 |
+| planned size | about 32,000 placed cells | 34,897 placed cells, 61.5% utilization with the banks | run 14 |
 
 ## Use
 
@@ -44,7 +47,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 |---|---|
 | `make test` | the test command that CI runs: the model's self test, the committed vectors against their generator, the bench, coverage and mutants through `signoff`, the flow through global placement with its gates, `signoff run --early`, the floorplan and scan check, the four-state check and the scan shift simulation, each check also on its bad input |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `final`, `eco`, `views` | the flow by stage; a stage reruns when the content of its inputs changes |
-| `make signoff` | rebuilds the block to GDS and runs `signoff run` whole with the own scripts (not yet run to its end) |
+| `make signoff` | rebuilds the block from a clean build to GDS, the ECO round and the views, and runs `signoff run` whole with the own scripts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make scan-sim`, `xcheck`, `clock-check` | the project's own sign-off scripts |
 | `python3 model/drw_model.py generate` | writes the vectors in `tests/cases` |
 
