@@ -104,3 +104,8 @@ max = 4
 figure = "lane_cycles_per_block"
 value = "bench_block_cycles * bench_lanes"
 max = 32.0
+
+# outline fixed at RTL freeze: 1655.64 x 1103.76 um, 3:2 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1827430
