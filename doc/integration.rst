@@ -1,13 +1,124 @@
 Integrating Bukoba-DRW
 ======================
 
-``drw`` is a flat hard block with one supply and two asynchronous clocks. This page is what you need to place it in the
-SoC. Ports and registers are in *Bukoba-DRW interface*.
+``drw`` is a flat hard block with one supply and two asynchronous clocks. Blocks from the decoder enter on the west
+edge, write requests to the frame-store queue leave on the east edge, and the APB port and the scan ports sit on the
+north edge. The core clock enters at the southwest corner. This page gives what you need to place the block in the SoC
+and close it at the top level. Port behaviour and registers are in *Bukoba-DRW interface*.
+
+The figures below come from run 14, whose routed database was judged by sign-off and written out as the views. The
+block is not signed off yet, and the figures will be renewed from the final run.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - item
+     - value
+     - from
+   * - die, origin at the lower left corner
+     - 1655.64 x 1103.76 um
+     - run 14
+   * - core
+     - 10.08, 7.56 to 1644.96, 1096.20 um
+     - run 14
+   * - signal routing inside the block
+     - Metal1 to Metal5
+     - run 14
+   * - block supply pins
+     - TopMetal1
+     - run 14
+   * - free for the SoC over the block
+     - TopMetal2
+     - run 14
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, so route over the block on TopMetal2 only.
+
+Pins
+----
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the north edge. No pin is on the south edge.
+Positions are pin centres in um from the die's lower left corner, taken from run 14's routed database. Within a span
+the pin placer set the order, so the bits of a bus are not in index order. The LEF gives every pin's exact shape.
+
+West edge (Metal3), from south to north:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - y (um)
+     - pins
+   * - 9.66
+     - ``clk``
+   * - 15.54
+     - ``rst_n``
+   * - 179.34 to 520.38
+     - ``in_data[63:0]``
+   * - 560.70 to 574.98
+     - ``in_hdr[16:0]`` and ``in_hdr[19]``
+   * - 581.70
+     - ``in_valid``
+   * - 582.54
+     - ``in_ready``
+   * - 654.78 to 655.62
+     - ``in_hdr[18:17]``
+
+East edge (Metal3), from south to north:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - y (um)
+     - pins
+   * - 325.50 to 326.34
+     - ``wr_addr[1:0]``, which are always 0
+   * - 561.54
+     - ``wr_ready``
+   * - 663.18
+     - ``wr_valid``
+   * - 683.34 to 755.58
+     - ``wr_data[31:0]``, with ``wr_addr[10:8]`` among them
+   * - 756.42 to 778.26
+     - ``wr_addr[31:11]`` and ``wr_addr[7:2]``
+
+North edge (Metal2), from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - x (um)
+     - pins
+   * - 50.40 to 61.92
+     - ``scan_out[11]``, ``apb_presetn``, ``test_mode``, ``scan_in[11]``
+   * - 67.68 to 305.76
+     - ``apb_pwdata`` and ``apb_prdata`` bits, with ``scan_in[0]`` (128.16), ``scan_out[0]`` (142.56), ``scan_in[1]``
+       (237.60), ``scan_in[2]`` (250.08) and ``scan_out[1]`` (255.84)
+   * - 306.72 to 316.32
+     - ``apb_pslverr``, ``apb_pwrite``, ``apb_pready``, ``apb_penable``, ``apb_psel``
+   * - 317.28 to 342.24
+     - ``apb_pwdata`` and ``apb_prdata`` bits
+   * - 351.84 to 363.36
+     - ``apb_paddr[11:2]``, with ``scan_in[3]`` (354.72)
+   * - 365.28 to 439.20
+     - ``scan_out[2]`` (365.28), then ``apb_pwdata`` and ``apb_prdata`` bits
+   * - 492.96
+     - ``scan_out[3]``
+   * - 517.92 to 534.24
+     - ``scan_en``, ``scan_in[4]``, ``apb_paddr[0]``, ``apb_pclk`` (520.80), ``apb_paddr[1]``, ``scan_in[10:5]`` and
+       ``scan_out[10:4]``
 
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views/``:
+``make views`` writes the hand-off views from the database that sign-off judged into ``build/views/``. The small ones
+(LEF, Liberty and SDC) are also kept in the repository under ``views/``. GDS, netlist and SPEF are built, not
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -16,76 +127,213 @@ Views
    * - view
      - content
    * - ``drw.gds``
-     - layout, stdcells and SRAMs merged
+     - layout with the standard cells and SRAM macros merged
    * - ``drw.lef``
-     - abstract with pins on Metal2 and Metal3, supply pins on TopMetal1, and obstructions up to Metal5
+     - abstract with the signal and supply pins, and obstructions from Metal1 to TopMetal1
    * - ``drw.v``
-     - final netlist with scan
+     - final netlist with the scan chains, without filler, decap and antenna cells
    * - ``drw_slow.lib``, ``drw_fast.lib``
-     - timing models at slow (1.08 V, 125 C) and fast (1.32 V, -40 C), each written in a session with one corner loaded
-   * - ``drw.spef``
-     - parasitics at the slow corner
+     - timing models at slow (1.08 V, 125 C) and fast (1.32 V, -40 C), each written with only its corner loaded. Their
+       arcs count from the ``clk`` and ``apb_pclk`` pins, so they include the block's insertion delay.
+   * - ``drw_slow.spef``, ``drw_fast.spef``
+     - parasitics of the block at the slow and the fast corner
    * - ``drw_func.sdc``, ``drw_shift.sdc``
-     - the block's constraints by mode
+     - the block's constraints in functional and shift mode, standing alone, with the mean clock arrival written as a
+       number
 
-Clocks and resets
------------------
+Clocks
+------
 
-Drive ``clk`` from the clock generator at the south-west corner of the block, where its pin sits. The block's tree is
-built from that pin, so the clock's insertion delay inside the block (at most 2.7 ns at the slow corner) adds to your
-own. ``apb_pclk`` enters on the north edge and may have any phase. Both resets may be asserted at any time, and both
-clocks must run while they are asserted.
+Drive ``clk`` at its pin at the southwest corner, where the block's tree starts. ``apb_pclk`` enters on the north edge
+and may have any phase against ``clk``. In functional mode ``clk`` runs at 137.5 MHz (7.2727 ns) and ``apb_pclk`` at
+50 MHz (20 ns). In shift mode both run at 25 MHz (40 ns).
 
-Budgets
--------
-
-Note that both constraint files source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, which puts each port
-delay on the mean clock arrival at the port registers. In a top-level run without that tool, put the port delays on the clock itself and add
-the block's mean register arrival from ``make clock-check`` (2.286 ns at the slow corner, run 14) to the budgets
-below.
-
-The block was closed against these port budgets, measured from the mean clock arrival at the block's port registers.
+The block's insertion delay adds to the SoC's own latency up to each clock pin. The table gives the mean arrival of
+each clock at the block's registers, which is also the reference of every port budget below, and the register that
+lies furthest from that mean. Both figures are midway between the early and the late arrival, with sign-off's
+extraction and 5% derates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 16 14 25 25 20
+
+   * - clock
+     - corner
+     - mean arrival at the registers
+     - register furthest from the mean
+     - from
+   * - ``clk``
+     - slow
+     - 2.193 ns
+     - 2.756 ns
+     - run 14, sign-off
+   * - ``clk``
+     - fast
+     - 0.985 ns
+     - 1.384 ns
+     - run 14, sign-off
+   * - ``apb_pclk``
+     - slow
+     - 0.737 ns
+     - 0.718 ns
+     - run 14, sign-off
+   * - ``apb_pclk``
+     - fast
+     - 0.323 ns
+     - 0.310 ns
+     - run 14, sign-off
+
+The specification caps the ``clk`` tree at 2.7 ns of insertion and 0.6 ns of skew at the slow corner, measured with
+the late derate at every flop and SRAM clock pin. The project's clock check (``make clock-check``) measures this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure at the slow corner
+     - value
+     - from
+   * - latest ``clk`` arrival
+     - 2.826 ns
+     - run 14, ``make clock-check``
+   * - skew
+     - 0.713 ns
+     - run 14, ``make clock-check``
+
+Port budgets
+------------
+
+Every budget counts from the clock edge at the block's registers, which follows the edge at the block's clock pin by
+the mean arrival above. The budgets assume that your registers at these interfaces see the clock at that same time. If
+they see it earlier or later, the difference moves from one side of the budget to the other. The part inside the
+block includes the clock uncertainty (0.22 ns setup on ``clk``, 0.4 ns on ``apb_pclk``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
 
    * - ports
-     - edge
-     - budget outside the block
-   * - ``in_valid``, ``in_data``, ``in_hdr``
-     - west
-     - 2.9 ns input delay
-   * - ``in_ready``
-     - west
-     - 2.9 ns output delay
-   * - ``wr_valid``, ``wr_addr``, ``wr_data``
-     - east
-     - 3.6 ns output delay, 20 fF load
-   * - ``wr_ready``
-     - east
-     - 3.6 ns input delay
-   * - APB
-     - north
-     - 8 ns input and output delay on ``apb_pclk``
-   * - scan
-     - north
-     - 25% of the 40 ns shift period on each side
+     - clock
+     - period
+     - outside the block
+     - inside the block
+   * - ``in_valid``, ``in_data``, ``in_hdr`` (in)
+     - ``clk``
+     - 7.2727 ns
+     - 2.9 ns
+     - 4.3727 ns
+   * - ``in_ready`` (out)
+     - ``clk``
+     - 7.2727 ns
+     - 2.9 ns
+     - 4.3727 ns
+   * - ``wr_valid``, ``wr_addr``, ``wr_data`` (out)
+     - ``clk``
+     - 7.2727 ns
+     - 3.6 ns
+     - 3.6727 ns
+   * - ``wr_ready`` (in)
+     - ``clk``
+     - 7.2727 ns
+     - 3.6 ns
+     - 3.6727 ns
+   * - APB inputs and outputs
+     - ``apb_pclk``
+     - 20 ns
+     - 8 ns
+     - 12 ns
+   * - every port in shift mode
+     - its own clock
+     - 40 ns
+     - 10 ns
+     - 30 ns
 
-Every input is assumed to be driven by ``sg13g2_buf_4``, and every output other than the write port sees 10 fF.
+For an input, "outside the block" is the time from the clock edge to the signal's arrival at the pin. For an output
+it is the time from the pin to your capturing register, its setup included. For hold, the block assumes that an input
+holds until the clock edge at its registers, and it keeps every output until that edge.
 
-``wr_ready`` must come straight from the queue's own register. The block samples it in several registers at once and
-uses the queue's allowance of two requests in full, so a pipeline register between the queue and the block loses
-requests.
+The block was timed with every input driven by ``sg13g2_buf_4`` and with 10 fF on every output, 20 fF on ``wr_valid``,
+``wr_addr`` and ``wr_data``. Keep the load on each output within that figure, and drive each input at least as
+strongly.
+
+``rst_n`` and ``apb_presetn`` are asynchronous. They need no timing relation to any clock, since each is sampled by a
+synchronizer in its own domain.
+
+Write port and stall
+--------------------
+
+Drive ``wr_ready`` straight from the queue's ready register, and connect ``wr_valid``, ``wr_addr`` and ``wr_data`` to
+the queue without any register between. The block samples ``wr_ready`` in several registers at the same edge and stops
+its requests two cycles after ``wr_ready`` falls at its pin, which uses the queue's whole allowance of two requests. A
+register on either path adds a cycle to that loop and loses a request. The queue must take the requests of the cycle
+in which it drops ``wr_ready`` and of the next cycle.
+
+``in_ready`` comes from registers. The decoder must act on it in the same cycle, since a beat is taken at every edge
+where ``in_valid`` and ``in_ready`` are both high.
+
+Resets
+------
+
+``rst_n`` resets the core and ``apb_presetn`` the APB register file. Both clocks must run while a reset is asserted.
+A core reset alone abandons the picture in progress, keeps the APB registers, and leaves the next picture waiting for
+a commit. An APB reset alone clears the registers and lets the core finish its current picture with the values that it
+loaded. The edges at which each port changes, the power-up sequence, the minimum lengths and the software rule after a
+core reset are in *Bukoba-DRW interface*, section *Resets*.
 
 Power
 -----
 
-Connect ``VDD`` and ``VSS`` on the TopMetal1 stripes. The block's static drop limit is 3% of the supply per rail, and
-it is the block's own share. TopMetal2 is free over the whole block for the SoC's routing and grid.
+The block has one supply. Its ``VDD`` and ``VSS`` pins are 22 pairs of vertical TopMetal1 stripes, 2.2 um wide, over
+the full height of the die. In each pair ``VSS`` lies 6.2 um west of ``VDD`` (centre to centre), and the pairs repeat
+every 75.6 um, from ``VSS`` at x = 23.68 um to ``VDD`` at x = 1617.48 um. Connect them with TopMetal2 straps that
+cross the stripes.
+
+The specification's static IR drop limit of 3% per rail covers the block and the SoC grid together, because their
+drops add. The block's
+own drop was computed with ideal supplies at its TopMetal1 pins, at 1.2 V and with the power of the bench workload
+(57.94 mW at the typical corner, run 14). The rest of the 3% is left to your grid up to those pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - rail
+     - drop inside the block
+     - left to the SoC
+     - from
+   * - ``VDD``
+     - 0.19% (2.26 mV)
+     - 2.81% (33.7 mV)
+     - run 14, sign-off
+   * - ``VSS``
+     - 0.10% (1.23 mV)
+     - 2.90% (34.8 mV)
+     - run 14, sign-off
 
 Test
 ----
 
-Hold ``test_mode`` and ``scan_en`` low in functional use. In shift mode twelve chains run from ``scan_in[n]`` to
-``scan_out[n]``, chains 0 to 10 on ``clk`` and chain 11 on ``apb_pclk``, both clocks at 25 MHz.
+Hold ``test_mode`` and ``scan_en`` low in functional use. For scan test, set ``test_mode`` to 1, which passes both
+reset pins straight to the registers, and hold ``rst_n`` and ``apb_presetn`` high while you shift. Shift with
+``scan_en`` at 1 and both clocks at 25 MHz. Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` and holds flops of
+one clock only, with no lock-up latch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - chains
+     - clock
+     - flops each
+     - from
+   * - 0 to 10
+     - ``clk``
+     - 467
+     - run 14, ``make scan-sim``
+   * - 11
+     - ``apb_pclk``
+     - 472
+     - run 14, ``make scan-sim``
+
+A load therefore takes 472 shift cycles. ``scan_en`` and ``test_mode`` are timed against ``clk``, so their paths to
+the ``apb_pclk`` registers cross clock domains. Change them while both clocks are stopped.

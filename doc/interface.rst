@@ -1,19 +1,21 @@
 Bukoba-DRW interface
 ====================
 
-This document gives everything that can be seen at the ports and registers of ``drw``. You can verify the block from it
-alone. The filter arithmetic and the picture model are in the specification (*Bukoba-DRW specification*), section
-*Filtering*.
+``drw`` takes reconstructed 8x8 blocks from the decoder on its block input, decimates them and writes the result as
+32-bit words to the frame-store write queue on its write port. Software configures it through an APB3 port on its own
+clock. This page gives what you can see at these ports and in the registers, and the outcome wherever two events meet.
+Together with the section *Filtering* of *Bukoba-DRW specification*, which defines the samples, it is enough to verify
+the block. The statements here are read from the RTL, and the figures in cycles are derived from it.
 
 Ports
 -----
 
-Every port is synchronous to the clock named in the table. Inputs are sampled on the rising edge, and every output
-is driven from a register or from an AND of two registers, so outputs change only just after a rising edge.
+Inputs are sampled at the rising edge of the clock given in the table. Every output is driven by a register or by an
+AND of two registers of its own clock domain, so it changes only just after a rising edge of that clock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 10 60
+   :widths: 30 8 12 50
 
    * - port
      - dir
@@ -21,11 +23,11 @@ is driven from a register or from an AND of two registers, so outputs change onl
      - meaning
    * - ``clk``
      - in
-     - 
+     -
      - core clock, 137.5 MHz (7.2727 ns)
    * - ``rst_n``
      - in
-     - ``clk``
+     - none
      - core reset, active low, may change at any time
    * - ``in_valid``
      - in
@@ -34,11 +36,11 @@ is driven from a register or from an AND of two registers, so outputs change onl
    * - ``in_ready``
      - out
      - ``clk``
-     - the block takes the offered beat at the next rising edge
+     - the offered beat is taken at the rising edge that ends this cycle
    * - ``in_data[63:0]``
      - in
      - ``clk``
-     - one row of an 8x8 block, sample ``c`` (0 = leftmost) in bits ``8c+7:8c``
+     - one row of a block, sample ``c`` (0 is the leftmost) in bits ``8c+7:8c``
    * - ``in_hdr[19:0]``
      - in
      - ``clk``
@@ -50,22 +52,22 @@ is driven from a register or from an AND of two registers, so outputs change onl
    * - ``wr_ready``
      - in
      - ``clk``
-     - the write queue can take requests, see `Write port`_
+     - the queue can take requests, see `Write port`_
    * - ``wr_addr[31:0]``
      - out
      - ``clk``
-     - byte address of a 32-bit frame-store word, always a multiple of 4
+     - byte address of a frame-store word, bits 1:0 always 0
    * - ``wr_data[31:0]``
      - out
      - ``clk``
      - four decimated samples, the leftmost in bits 7:0
    * - ``apb_pclk``
      - in
-     - 
+     -
      - APB clock, 50 MHz (20 ns), asynchronous to ``clk``
    * - ``apb_presetn``
      - in
-     - ``apb_pclk``
+     - none
      - APB reset, active low, may change at any time
    * - ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``
      - in
@@ -78,38 +80,41 @@ is driven from a register or from an AND of two registers, so outputs change onl
    * - ``test_mode``
      - in
      - static
-     - 0 in functional use; 1 passes both pin resets straight to the registers for scan test
+     - 0 in functional use, 1 for scan test
    * - ``scan_en``
      - in
-     - both
+     - ``clk``
      - scan shift enable, 0 in functional use
    * - ``scan_in[11:0]``, ``scan_out[11:0]``
      - in, out
-     - see text
-     - scan chains 0 to 10 on ``clk``, chain 11 on ``apb_pclk``
+     - see `Scan`_
+     - scan chains, chain ``n`` from ``scan_in[n]`` to ``scan_out[n]``
+
+In this page cycle ``n`` is the ``clk`` cycle that ends at rising edge ``n``, and a value "in cycle ``n``" is the value
+sampled at that edge.
 
 Block input
 -----------
 
 A beat is transferred at a rising edge of ``clk`` where ``in_valid`` and ``in_ready`` are both high. Once the decoder
-raises ``in_valid``, it must keep it high, with the same beat and header, until the beat is transferred. ``in_ready``
-never depends on ``in_valid`` or ``in_hdr`` in the same cycle. Between pictures the block looks at the beat offered in
-one cycle to decide ``in_ready`` in the next, which is why the offered beat must not change.
+raises ``in_valid``, it must keep it high, with the same data and header, until the beat is transferred. The only
+exception is a core reset (see `Resets`_). ``in_ready`` depends only on registers, never on ``in_valid`` or ``in_hdr``
+in the same cycle.
 
 Block header
 ~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 70
+   :widths: 12 15 73
 
    * - bits
      - field
      - meaning
    * - 2:0
      - block
-     - 0 to 3 are luma blocks Y0 to Y3 in Z order (Y0 top left, Y1 top right, Y2 bottom left, Y3 bottom right),
-       4 is Cb, 5 is Cr, 6 and 7 are reserved
+     - 0 to 3 are the luma blocks Y0 to Y3 in Z order (Y0 top left, Y1 top right, Y2 bottom left, Y3 bottom right), 4 is
+       Cb and 5 is Cr. 6 and 7 are not used.
    * - 9:3
      - mb_col
      - macroblock column
@@ -118,189 +123,363 @@ Block header
      - macroblock row
    * - 18:17
      - structure
-     - 0 frame picture, 1 top field picture, 2 bottom field picture, 3 reserved (taken as frame)
+     - 0 frame picture, 1 top field picture, 2 bottom field picture. 3 is taken as a frame picture.
    * - 19
      - first
-     - 1 on the first row (row 0) of every block, 0 on rows 1 to 7
+     - 1 on row 0 of every block, 0 on rows 1 to 7
 
-A picture's first beat is the beat with ``first`` = 1, block 0, ``mb_col`` = 0 and ``mb_row`` = 0. The structure field
-of that beat applies to the whole picture. Within a picture the block keeps its own count of rows, blocks and
-macroblocks, and reads no other header field.
+A picture's first beat is a beat with ``first`` = 1, block 0, ``mb_col`` = 0 and ``mb_row`` = 0. Its structure field
+applies to the whole picture. Within a picture the block keeps its own count of rows, blocks and macroblocks and reads
+no header field, so a beat that looks like a first beat in the middle of a picture is taken as the next beat of that
+picture.
 
 Arrival order
 ~~~~~~~~~~~~~
 
 A picture of ``W`` x ``H`` macroblocks (``W`` and ``H`` from ``PIC_SIZE``) arrives as ``6 W H`` blocks of eight beats.
 Macroblocks come in raster order. Within a macroblock the blocks come as Y0, Y1, Y2, Y3, Cb, Cr, and within a block
-the rows come from top to bottom. This is the only legal order. Any number of idle cycles may separate two beats,
-also within a block. A field picture is a complete picture of one field, with ``H`` counted in field macroblock rows.
+the rows come from top to bottom. This is the only legal order. Any number of idle cycles may separate two beats. A
+field picture is a complete picture of one field, with ``H`` counted in field macroblock rows.
+
+When beats are taken
+~~~~~~~~~~~~~~~~~~~~
+
+A picture starts when its first beat is offered. The block holds that beat with ``in_ready`` low until the previous
+picture's last write request has been presented, ``wr_ready`` has been high, and the configuration transfer of
+`Configuration transfer`_ has completed. That transfer waits for ``CTRL.COMMIT``, so a picture never starts without a
+commit.
+
+From then on ``in_ready`` in cycle ``n`` equals ``wr_ready`` in cycle ``n-1``, until the picture's last beat (row 7 of
+Cr of macroblock ``W-1``, ``H-1`` by the block's own count) is taken. With ``wr_ready`` high the block takes one beat
+every cycle, so a block of eight beats takes 8 cycles, at the picture's edges too. After the last beat ``in_ready``
+stays low while the block finishes the picture's right-edge columns (32 cycles), drains its pipeline and presents the
+last requests.
+
+Between pictures a beat that is not a picture's first beat is taken and discarded. ``in_ready`` is then high for one
+cycle, in the cycle after such a beat is offered with ``wr_ready`` high, so these beats are discarded at most every
+other cycle. This is how the rest of a picture that a core reset abandoned is drained. Because the block decides
+``in_ready`` from the beat offered in the cycle before, the offered beat must not change before it is transferred.
 
 Write port
 ----------
 
-A request is transferred at every rising edge where ``wr_valid`` is high. There is no handshake on a single request.
-``wr_ready`` is flow control for the queue behind the port. Counting cycle ``n`` as the one that ends at rising edge
-``n``, a queue that drops ``wr_ready`` in cycle ``n`` takes the requests of cycles ``n`` and ``n+1`` and no later ones.
-The block therefore presents a request in cycle ``n`` only if ``wr_ready`` was high in cycle ``n-1`` or ``n-2``, and it
-uses that allowance in full: a request can come in the cycle after ``wr_ready`` falls. A stall also stops the input,
-so ``in_ready`` is low in every cycle that follows a cycle with ``wr_ready`` low. The queue must accept every request
-that it is offered.
+A request is transferred at every rising edge where ``wr_valid`` is high. There is no handshake on a single request,
+and the queue must take every request that it is offered. ``wr_ready`` is flow control for the queue as a whole.
 
-Within one picture every 32-bit word of the decimated picture is written exactly once, so no two requests of a
-picture meet on one address. The order of the requests within a picture is free and is not part of this
-specification. Every request of a picture is presented before the first request of the next picture.
+The block presents a request in cycle ``n`` only if ``wr_ready`` was high in cycle ``n-2``. A queue that drops
+``wr_ready`` in cycle ``n`` therefore receives requests in cycles ``n`` and ``n+1`` at most, and none after, until
+``wr_ready`` is high again. Requests can come in both of these cycles, so the block uses the allowance in full. A stall
+never loses or repeats a request, and ``wr_addr`` and ``wr_data`` carry no meaning while ``wr_valid`` is low.
+
+A picture of ``W`` x ``H`` macroblocks gives ``24 W H`` requests. Each 32-bit word of the decimated picture is written
+exactly once, so within one picture no two requests meet on one address as long as the layout below keeps the planes
+and lines apart. The order of the requests within a picture is free and not part of this specification. Every request
+of a picture is presented before the first beat of the next picture is taken.
 
 Frame-store layout
 ~~~~~~~~~~~~~~~~~~
 
-A decimated luma plane has ``8 W`` samples per line and ``8 H`` lines per picture; each decimated chroma plane has
-``4 W`` samples and ``4 H`` lines. Line ``i`` (from 0) of plane ``p``, word ``k`` (samples ``4k`` to ``4k+3``) is
-written to
+A decimated luma plane has ``8 W`` samples per line and ``8 H`` lines, and each decimated chroma plane has ``4 W``
+samples and ``4 H`` lines. Word ``k`` (samples ``4k`` to ``4k+3``) of line ``i`` (from 0) of plane ``p`` is written to
+the address below. Sample ``4k`` is in bits 7:0 of the word and sample ``4k+3`` in bits 31:24.
 
-* frame picture: ``BASE_p + i * PITCH_p + 4 k``
-* top field picture: ``BASE_p + 2 i * PITCH_p + 4 k``
-* bottom field picture: ``BASE_p + (2 i + 1) * PITCH_p + 4 k``
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-where ``BASE_p`` is ``LUMA_BASE``, ``CB_BASE`` or ``CR_BASE`` and ``PITCH_p`` is ``LUMA_PITCH`` for luma and
-``CHROMA_PITCH`` for both chroma planes. Addresses wrap modulo 2^32. Sample ``4k`` is in bits 7:0 of the word.
+   * - picture structure
+     - address
+   * - frame
+     - ``BASE_p + i * PITCH_p + 4 k``
+   * - top field
+     - ``BASE_p + 2 i * PITCH_p + 4 k``
+   * - bottom field
+     - ``BASE_p + (2 i + 1) * PITCH_p + 4 k``
 
-Throughput
-~~~~~~~~~~
-
-With ``wr_ready`` high, the block takes one beat every ``4 / LANES`` cycles during a picture, so a block of eight beats
-takes ``32 / LANES`` cycles, at picture edges too. ``LANES`` is 4 in this design, one beat per cycle. After a picture's
-last beat, the block finishes its right-edge columns, drains its pipeline and presents the last requests, and only then
-starts the next picture (see `Configuration transfer`_). This takes about 60 cycles per picture.
+``BASE_p`` is ``LUMA_BASE``, ``CB_BASE`` or ``CR_BASE``, and ``PITCH_p`` is ``LUMA_PITCH`` for luma and
+``CHROMA_PITCH`` for both chroma planes. Addresses wrap modulo 2^32. The block does not check the layout. If you give
+a pitch smaller than a line or planes that overlap, two requests of a picture meet on one word, and which of them
+arrives last is not specified.
 
 Configuration registers
 -----------------------
 
-The APB port is APB3 with a 12-bit byte address. Only word accesses are defined, and ``apb_paddr[1:0]`` is ignored. A
-transfer completes in its first access cycle, with no wait state, unless a configuration transfer holds it (see
-`Configuration transfer`_).
+The APB port is APB3 with a 12-bit byte address. Only word accesses are defined, and ``apb_paddr[1:0]`` is ignored. An
+access completes in its first access cycle, with no wait state, unless a configuration transfer holds the registers or
+the APB side is in reset. ``apb_pslverr`` is valid in the cycle in which ``apb_pready`` is high. ``apb_prdata`` changes
+only for reads and at the APB reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 10 62
+   :widths: 11 15 9 15 9 7 34
 
    * - offset
-     - name
+     - register
+     - bits
+     - field
      - access
-     - fields
+     - reset
+     - meaning
    * - 0x000
      - ``CTRL``
-     - RW
-     - bit 0 ``COMMIT``: write 1 to hand the registers to the core for the next picture. Writing 0 has no effect.
-       Cleared by a completed configuration transfer and by the APB reset.
+     - 0
+     - ``COMMIT``
+     - R, write 1 sets
+     - 0
+     - hands the registers to the core for the next picture. Writing 0 has no effect. Cleared by a completed
+       configuration transfer and by the APB reset.
    * - 0x004
      - ``STATUS``
+     - 0
+     - ``CORE_READY``
      - RO
-     - bit 0 ``CORE_READY``: the core is out of reset. bit 1 ``COMMIT``: a copy of ``CTRL.COMMIT``. bits 15:8
-       ``LOADS``: completed configuration transfers since the APB reset, modulo 256.
+     - 0
+     - 1 while the core is out of reset, seen through a synchronizer
+   * -
+     -
+     - 1
+     - ``COMMIT``
+     - RO
+     - 0
+     - the value of ``CTRL.COMMIT``
+   * -
+     -
+     - 15:8
+     - ``LOADS``
+     - RO
+     - 0
+     - completed configuration transfers since the APB reset, modulo 256
    * - 0x008
      - ``PIC_SIZE``
+     - 6:0
+     - ``WIDTH_MB_M1``
      - RW
-     - bits 6:0 ``WIDTH_MB_M1``: picture width in macroblocks, minus one. bits 22:16 ``HEIGHT_MB_M1``: picture height in
-       macroblock rows, minus one.
+     - 0
+     - picture width in macroblocks, minus 1 (``W`` = 1 to 128)
+   * -
+     -
+     - 22:16
+     - ``HEIGHT_MB_M1``
+     - RW
+     - 0
+     - picture height in macroblock rows, minus 1 (``H`` = 1 to 128)
    * - 0x00C
      - ``LUMA_BASE``
+     - 31:2
+     - ``BASE``
      - RW
-     - bits 31:2: byte address of decimated luma line 0, word 0. Bits 1:0 read as 0.
+     - 0
+     - byte address of word 0 of line 0 of the decimated luma plane
    * - 0x010
      - ``CB_BASE``
+     - 31:2
+     - ``BASE``
      - RW
+     - 0
      - as ``LUMA_BASE``, for Cb
    * - 0x014
      - ``CR_BASE``
+     - 31:2
+     - ``BASE``
      - RW
+     - 0
      - as ``LUMA_BASE``, for Cr
    * - 0x018
      - ``LUMA_PITCH``
+     - 15:2
+     - ``PITCH``
      - RW
-     - bits 15:2: bytes from one decimated luma frame line to the next. Bits 1:0 read as 0.
+     - 0
+     - bytes from one decimated luma frame line to the next
    * - 0x01C
      - ``CHROMA_PITCH``
+     - 15:2
+     - ``PITCH``
      - RW
+     - 0
      - as ``LUMA_PITCH``, for Cb and Cr
-   * - 0x040 + 8 s
+   * - 0x040 + 8 ``s``
      - ``COEF_H[s]``
+     - 7:0, 15:8, 23:16
+     - ``OUTER``, ``MIDDLE``, ``INNER``
      - RW
-     - horizontal coefficients of set ``s`` (0 to 5): bits 7:0 outer, 15:8 middle, 23:16 inner, each signed
-   * - 0x044 + 8 s
+     - 0
+     - horizontal coefficients of set ``s`` (0 to 5), each signed
+   * - 0x044 + 8 ``s``
      - ``COEF_V[s]``
+     - 7:0, 15:8, 23:16
+     - ``OUTER``, ``MIDDLE``, ``INNER``
      - RW
+     - 0
      - vertical coefficients of set ``s``, as ``COEF_H``
 
-A block uses set ``s = 3 q + t``, where ``q`` is 0 for luma and 1 for Cb and Cr, and ``t`` is the picture structure
-(0 frame, 1 top field, 2 bottom field). Unused bits read as 0. All registers read 0 after the APB reset.
+Bits that the table does not list read as 0. The reset values hold after the APB reset. Before the first APB reset
+the registers are undefined. A block uses the coefficient set of its plane and of the picture's structure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - plane
+     - frame
+     - top field
+     - bottom field
+   * - luma
+     - 0
+     - 1
+     - 2
+   * - Cb and Cr
+     - 3
+     - 4
+     - 5
+
+The coefficients are not checked. The filter formula in *Bukoba-DRW specification* holds for any values.
 
 Access rules
 ~~~~~~~~~~~~
 
-* A write to ``PIC_SIZE``, a base, a pitch or a coefficient register while ``COMMIT`` is 1 is refused: it completes with
-  ``apb_pslverr`` high and changes nothing. Whether ``COMMIT`` is 1 is judged at the edge where the write completes.
-* A write to ``STATUS``, and any access to an offset that the table does not list, completes with ``apb_pslverr`` high and
-  changes nothing. A refused read returns 0.
-* A write to ``CTRL`` always succeeds.
-* Reads never have side effects.
+* A write to ``PIC_SIZE``, a base, a pitch or a coefficient register completes with ``apb_pslverr`` high and changes
+  nothing if ``COMMIT`` is 1 in the cycle in which the write completes.
+* A write to ``STATUS``, and any access to an offset that the table does not list (0x020 to 0x03C and 0x070 upwards
+  included), completes with ``apb_pslverr`` high and changes nothing. A refused read returns 0.
+* A write to ``CTRL`` always succeeds. ``COMMIT`` can be cleared only by a configuration transfer or the APB reset.
+* Reads have no side effects. A read returns the values that hold in the cycle in which it completes.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The core keeps its own copy of the registers and uses only that copy for a picture. When a picture's first beat is
-offered and the previous picture's last request has been presented, the core holds the beat (``in_ready`` low) and
-requests a transfer. The APB side answers the request only while ``COMMIT`` is 1. It then holds its registers, the core
-loads its copy, the APB side clears ``COMMIT`` and increments ``LOADS``, and the core takes the first beat. The whole
-exchange takes about 15 ``clk`` cycles and 3 ``apb_pclk`` cycles after ``COMMIT`` is set.
+The core keeps its own copy of the registers and uses only that copy during a picture. When a picture's first beat is
+offered and the previous picture has been written out, the core holds the beat and requests a transfer. The APB side
+answers only while ``COMMIT`` is 1. It then holds its registers, the core loads its copy, the APB side clears
+``COMMIT`` and increments ``LOADS``, and the core takes the first beat. The exchange crosses four two-flop
+synchronizers. With ``COMMIT`` already set it takes six to nine ``apb_pclk`` cycles and about eight ``clk`` cycles,
+about 200 ns at 50 MHz.
 
-Software therefore programs a picture by writing every register that changes and then writing ``CTRL.COMMIT`` = 1. It
-may program the next picture as soon as ``COMMIT`` reads 0 again, which means that the core has taken the previous
-values. If ``COMMIT`` is 0 when a picture starts, the picture waits, with ``in_ready`` low, until software commits.
+You program a picture by writing every register that changes and then writing ``CTRL.COMMIT`` = 1. Every picture needs
+its own commit, even when no register changes. You can program the next picture as soon as ``COMMIT`` reads 0, which
+means that the core has taken the previous values, and normally that happens at the start of the picture. If
+``COMMIT`` is 0 when a picture's first beat arrives, the picture waits with ``in_ready`` low until you commit.
 
-While a transfer is in progress, every APB access waits with ``apb_pready`` low. Once the
-transfer has completed, a waiting write to a configuration register finds ``COMMIT`` cleared and succeeds; it applies
-to the next picture.
+While a transfer holds the registers, every APB access waits with ``apb_pready`` low. No access completes during that
+time, so software never sees a transfer in progress.
 
 Resets
 ------
 
-Each reset is taken into its own clock domain by a synchronizer, so it takes effect at a clock edge a few cycles after
-the pin changes, in both directions. Both clocks must run while a reset is asserted. With ``test_mode`` = 1 both pin
-resets act directly, for scan test only.
+Each reset pin is sampled by three flops in its own clock domain, so both its assertion and its release take effect at
+clock edges. Edges below are counted from the first rising edge after the pin changes. A pin change close to an edge
+can be seen one edge later. Both clocks must run while a reset is asserted, and a reset must span at least two edges of
+its clock to take effect. With ``test_mode`` = 1 both pins act on the registers directly, for scan test only.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - event
-     - core reset (``rst_n`` low)
-     - APB reset (``apb_presetn`` low)
-   * - ports of the domain
-     - ``in_ready`` and ``wr_valid`` go low at the second ``clk`` edge after ``rst_n`` falls and stay low until the core is
-       out of reset. ``wr_addr`` and ``wr_data`` clear one edge later, so a request transferred at that second edge is
-       complete and correct.
-     - ``apb_pready`` and ``apb_pslverr`` go low at the second ``apb_pclk`` edge after ``apb_presetn`` falls and stay low
-       until the APB side is out of reset, so no access completes in reset. ``apb_prdata`` clears one edge later.
+     - core reset (``rst_n``)
+     - APB reset (``apb_presetn``)
+   * - pin falls
+     - ``in_ready`` and ``wr_valid`` are low after the second ``clk`` edge. A request presented in the cycle that ends
+       at that edge is complete and correct, and a beat taken at that edge is lost with its picture. ``wr_addr`` and
+       ``wr_data`` are 0 after the third edge.
+     - ``apb_pready`` and ``apb_pslverr`` are low after the second ``apb_pclk`` edge, so no access completes in reset.
+       ``apb_prdata`` is 0 after the third edge.
    * - state
-     - The current picture is abandoned: beats that were taken but not written out are lost, and the core's
-       configuration copy is cleared.
-     - Every register clears, ``COMMIT`` included, at an ``apb_pclk`` edge. If a configuration transfer is in progress,
-       it first completes from the held values, and the registers clear after it.
+     - From the third edge the picture in progress is abandoned. Beats taken but not yet written out are lost, and
+       the core's copy of the configuration is cleared. Nothing of the abandoned picture affects a later one.
+     - Every register clears at the fourth edge, ``COMMIT`` and ``LOADS`` included. If a transfer holds the registers,
+       it completes first with the values that software committed, and the registers clear after it.
    * - the other domain
-     - ``STATUS.CORE_READY`` reads 0 within four ``apb_pclk`` cycles. The APB registers are kept. A transfer that the
-       reset interrupts may already count as complete on the APB side (``COMMIT`` cleared, ``LOADS`` incremented) while
-       the core's copy is cleared, so software commits again after a core reset.
+     - The APB registers keep their values, and accesses complete as usual. ``CORE_READY`` reads 0 in every read that
+       completes at least four ``clk`` cycles plus four ``apb_pclk`` cycles after ``rst_n`` falls, while it stays
+       low.
      - The core finishes the current picture with the copy that it loaded. The next picture waits for a commit.
-   * - after the reset
-     - The core takes and discards beats until the first beat of a picture is offered (``first`` = 1, block 0, macroblock
-       0, 0), which it then holds for a configuration transfer. ``in_ready`` rises no earlier than the third ``clk`` edge
-       after ``rst_n`` rises.
-     - An access may start in the first cycle after ``apb_presetn`` rises; it waits until the APB side is out of reset.
-       ``STATUS.CORE_READY`` may read 0 in the first access, since it is synchronized again after the reset.
+   * - pin rises
+     - The core leaves reset at the third ``clk`` edge. The first beat can be transferred at the fifth edge at the
+       earliest. ``CORE_READY`` reads 1 in every read that completes at least four ``clk`` cycles plus four
+       ``apb_pclk`` cycles after ``rst_n`` rises.
+     - The APB side leaves reset at the third ``apb_pclk`` edge. An access may start in any cycle, and it completes at
+       the fifth edge at the earliest. Reads that complete before the sixth edge return ``CORE_READY`` = 0, and later
+       ones the core's state.
+
+At power-up, assert both resets together with both clocks running, and hold them for at least eight ``apb_pclk``
+cycles. The transfer handshake has no reset of its own on the APB side and is cleared through the core reset.
+
+During a core reset, and up to the second ``clk`` edge after ``rst_n`` rises, the decoder may withdraw or change the
+beat that it offers. After a core reset the block discards offered beats until a picture's first beat arrives, so the
+decoder may either finish the abandoned picture or start a new one.
+
+A core reset clears the core's copy of the configuration, so the next picture needs a commit. A transfer that the
+reset interrupts may still complete on the APB side, which clears ``COMMIT`` and increments ``LOADS`` although the
+core has loaded nothing. After a core reset, wait until ``CORE_READY`` reads 1, then read ``COMMIT``. If it is 0, write
+``CTRL.COMMIT`` = 1 again, since the registers keep their values. If it is 1, the next picture uses the committed
+values. This rule needs a core reset of at least four ``apb_pclk`` cycles, so that the APB side has seen the
+interrupted transfer end before ``CORE_READY`` reads 1 again.
+
+Where events meet
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - a configuration register is written between the commit and the transfer
+     - refused with ``apb_pslverr``, see `Access rules`_
+   * - an APB access meets a transfer
+     - The access waits and completes after the transfer. A configuration write then finds ``COMMIT`` cleared,
+       succeeds and applies to the next picture. A read returns the values after the transfer.
+   * - ``CTRL.COMMIT`` = 1 is written while ``COMMIT`` is 1
+     - no change, and only one transfer follows
+   * - ``CTRL.COMMIT`` = 1 is written during a core reset
+     - The write succeeds, ``COMMIT`` stays 1, and the first picture after the reset uses the committed values.
+   * - an APB access, ``CTRL.COMMIT`` = 1 included, is in progress when the APB reset takes effect
+     - The access is not aborted. It waits with ``apb_pready`` low and completes after the reset, against the cleared
+       registers. A write then takes effect, so a held commit hands cleared registers to the next picture. End every
+       access before you assert ``apb_presetn``.
+   * - the APB reset meets a transfer that holds the registers
+     - The transfer completes, and the picture uses the committed values. The registers clear after it.
+   * - the APB reset comes after the commit but before the transfer
+     - The commit is lost. The next picture waits for a new commit.
+   * - the APB reset comes during a picture
+     - The picture finishes with the values that it loaded.
+   * - the core reset comes while a picture's first beat waits for its transfer
+     - The transfer may complete on the APB side although the core loads nothing. Commit again as `Resets`_ describes.
+   * - the core reset comes in the middle of a picture
+     - The picture is abandoned, see `Resets`_. The last request comes in the cycle that ends at the second ``clk``
+       edge after ``rst_n`` falls.
+   * - an APB access comes during a core reset
+     - It completes as usual, and ``CORE_READY`` reads as `Resets`_ gives. Configuration writes succeed unless
+       ``COMMIT`` is 1.
+   * - a beat is offered in the cycle in which a core reset ends
+     - It waits, since no beat is taken before the fifth ``clk`` edge after ``rst_n`` rises. A first beat is then held
+       for the transfer, and any other beat is discarded.
+   * - an APB access starts in the cycle in which the APB reset ends
+     - It waits and completes at the fifth ``apb_pclk`` edge after ``apb_presetn`` rises at the earliest.
+   * - ``wr_ready`` falls in the cycle in which a picture's last request is presented
+     - The queue takes that request, which completes the picture. The next picture's transfer starts only after a
+       cycle with ``wr_ready`` high.
+   * - ``wr_ready`` falls in the cycle in which a picture's last beat is offered
+     - ``in_ready`` is low in the next cycle, and the beat is taken after ``wr_ready`` rises. The result is the same.
+   * - ``wr_ready`` is low during a transfer
+     - The transfer completes. ``in_ready`` then follows ``wr_ready`` of the cycle before.
+   * - two requests meet on one frame-store word
+     - Within a picture only if the layout overlaps, and the order is then not specified. Between pictures the request
+       of the later picture comes later.
+   * - a picture's first beat is offered while the previous picture is still being written out
+     - The beat waits with ``in_ready`` low, see `When beats are taken`_.
+   * - a picture's first beat is offered while ``COMMIT`` is 0
+     - The beat waits until software commits.
+   * - ``COMMIT`` is set and no picture follows
+     - ``COMMIT`` stays 1 and configuration writes are refused until a picture takes the values or the APB reset
+       clears them.
 
 Scan
 ----
 
-In ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1, both clocks at 25 MHz) the twelve chains shift from ``scan_in[n]`` to
-``scan_out[n]``. Chains 0 to 10 hold only ``clk`` registers and chain 11 only ``apb_pclk`` registers. In functional use
-``scan_out`` carries no information.
+In ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) the twelve chains shift from ``scan_in[n]`` to
+``scan_out[n]`` on every rising edge of their clock. Chains 0 to 10 hold only ``clk`` registers and chain 11 only
+``apb_pclk`` registers. With ``test_mode`` = 1 the reset pins reach the registers directly, so hold ``rst_n`` and
+``apb_presetn`` high while you shift. In functional use ``test_mode`` and ``scan_en`` must be 0, and ``scan_out``
+carries no information. The chain lengths and the shift clock are given in *Integrating Bukoba-DRW*, section *Test*.
