@@ -90,4 +90,10 @@ clock-check-case:
 	  > $(CHECKS_WORK)/clock/no_tree.log 2>&1; then \
 	  echo "clock-check-case: FAIL, the placed database passed"; exit 1; fi
 	@grep 'FAIL  clock tree built' $(CHECKS_WORK)/clock/no_tree.log
-	@echo "clock-check-case: pass, both were refused"
+	@echo "clock-check-case: expecting the check to refuse $(CHECKS_RESULTS)/6_final.odb without its SPEF"
+	@if $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/scripts/checks.mk clock-check \
+	  CLOCK_DB=$(CHECKS_RESULTS)/6_final.odb CLOCK_SPEF= CLOCK_LOG=$(CHECKS_WORK)/clock/no_spef_run.log \
+	  > $(CHECKS_WORK)/clock/no_spef.log 2>&1; then \
+	  echo "clock-check-case: FAIL, the routed database passed without its SPEF"; exit 1; fi
+	@grep 'FAIL  the database is routed' $(CHECKS_WORK)/clock/no_spef.log
+	@echo "clock-check-case: pass, all three were refused"

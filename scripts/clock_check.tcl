@@ -26,9 +26,21 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# Take a routed database's parasitics from its extraction
+# A placement estimate of routed clock wires read 0.3 ns early at the channel registers.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   puts "clock_check: parasitics from $::env(CLOCK_SPEF)"
   read_spef $::env(CLOCK_SPEF)
+} elseif {$routed} {
+  puts "clock_check: FAIL  the database is routed, so its SPEF must be given (CLOCK_SPEF)"
+  exit 1
 } else {
   puts "clock_check: parasitics estimated from placement"
   estimate_parasitics -placement
@@ -112,6 +124,63 @@ verdict [expr {$latest - $earliest <= $max_skew}] [format "skew %.3f ns, from %.
 foreach item [lsearch -all -inline -index 2 $arrivals 1] {
   lassign $item name arrival
   puts [format "clock_check: SRAM clock %s at %.3f ns" $name $arrival]
+}
+
+# Report the trunk, the taps and the leaves against their budgets
+# The trunk ends at the input of each tap, the taps at the output of the last tap buffer,
+# and the leaves at the sinks. The budgets are the floorplan's plan, so they are reported
+# and not judged.
+set parts [dict create trunk 0.0 taps 0.0 leaves 0.0]
+set worst_part [dict create]
+set queue [list [list [$port getNet] 0.0 0.0]]
+while {[llength $queue]} {
+  set queue [lassign $queue entry]
+  lassign $entry net trunk_end tap_end
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set pin_name "$name/[[$iterm getMTerm] getName]"
+    if {[regexp {^sg13g2_antenna} [[$inst getMaster] getName]]} continue
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    set output ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} { set output $candidate }
+    }
+    if {$output eq "" || ![regexp {^sg13g2_(buf|inv|s?lgcp)} [[$inst getMaster] getName]]} {
+      set leaf [expr {$arrival - $tap_end}]
+      if {$leaf > [dict get $parts leaves]} {
+        dict set parts leaves $leaf
+        dict set worst_part leaves $pin_name
+      }
+      continue
+    }
+    set out_arrival [get_property [get_pins "$name/[[$output getMTerm] getName]"] arrival_max_rise]
+    if {[string match clk_trunk_* $name]} {
+      lappend queue [list [$output getNet] $out_arrival $out_arrival]
+    } elseif {[string match clk_tap_* $name]} {
+      if {$trunk_end == $tap_end} {
+        set trunk_end $arrival
+        if {$arrival > [dict get $parts trunk]} {
+          dict set parts trunk $arrival
+          dict set worst_part trunk $pin_name
+        }
+      }
+      set tap [expr {$out_arrival - $trunk_end}]
+      if {$tap > [dict get $parts taps]} {
+        dict set parts taps $tap
+        dict set worst_part taps "$name/[[$output getMTerm] getName]"
+      }
+      lappend queue [list [$output getNet] $trunk_end $out_arrival]
+    } else {
+      lappend queue [list [$output getNet] $trunk_end $tap_end]
+    }
+  }
+}
+foreach {part budget} {trunk 0.8 taps 0.5 leaves 1.0} {
+  set delay [dict get $parts $part]
+  puts [format "clock_check: %-6s %.3f ns against a budget of %.1f ns, %s, worst at %s" $part $delay $budget \
+    [expr {$delay <= $budget ? "within" : "over"}] [expr {[dict exists $worst_part $part] ? [dict get $worst_part $part] : "none"}]]
 }
 
 # Port registers against the mean arrival of every clk flop
