@@ -58,10 +58,10 @@
       "+test=cases",
       "+test=frames +seed=3",
       "+test=wide +seed=12",
+      "+test=pitches +seed=7",
       "+test=stalls +seed=4",
       "+test=gaps +seed=5",
       "+test=core_reset +seed=6",
-      "+test=core_reset +seed=7",
       "+test=apb_reset +seed=8",
       "+test=config +seed=9",
       "+test=workload",

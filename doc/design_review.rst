@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers it. Runs named ``test=...`` are runs of the
 top-level testbench (see *Bukoba-DRW verification*). Rows V1 to V4 come from a second reading of the plan and the
-requirements.
+requirements. Row C1 is a change made after the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +123,14 @@ requirements.
      - The right-edge column is computed in lane 0 of the next macroblock row's left-edge block, which is otherwise
        idle, and flushed at picture end. The workload measures a whole macroblock row.
      - ``test=workload`` (``FIGURE block_cycles`` over a whole row)
+   * - C1
+     - Run 14 missed setup at the slow corner by 1.974 ns on 35 endpoints (TNS -25.95 ns), all on the writer's
+       address stages, from ``u_writer.request_line_q[1]`` to ``u_writer.product_low_q[14]``. The 188 address
+       registers spread over 1 mm, and the nets of the line times pitch product went round the north banks.
+     - high
+     - A change after the RTL freeze. The writer forms each address from a row base per slot that advances by one
+       macroblock row, with three times each pitch held in a register, so no stage multiplies (*Bukoba-DRW
+       specification*, section *Output stage*). The write requests at the port are unchanged.
+     - every bench run, with ``test=pitches`` and the cases ``pitch_*`` for pitches up to 0xFFFC and addresses that
+       wrap past 2^32, the coverage and mutant checks of sign-off, and ``make xcheck``. Its timing after the clock tree
+       and routing is not measured yet.

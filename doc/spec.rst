@@ -187,12 +187,56 @@ A window's columns 1 to 3 are the first three samples of frame-store word ``b``,
 word ``b-1`` (or word ``b'`` for the deferred column). The writer keeps the first three samples of each pending word in
 four slots (luma upper half, luma lower half, Cb, Cr), five rows each. Lane 0's output completes the slot's word,
 which is written at once, and lanes 1 to 3 fill the slot again in the same cycle. So each vertical cycle gives at most
-one request. The address is ``BASE + line * PITCH + 4 * word``, with the line doubled plus the parity for field
-pictures. It takes three pipeline stages. The first selects the slot, base and pitch. The second forms two partial
-products of line and pitch and adds the word to the base's low byte. The third sums the partial products and adds that
-byte's carry to the base's upper 22 bits, which keeps the second stage to the products and an 8-bit sum. The final
-addition is made into the request register behind ``wr_valid``. A block's first request reaches the port 12 cycles
-after its last beat is taken, and its last one 16 cycles after.
+one request.
+
+The address is ``BASE + line * PITCH + 4 * word``, with the line doubled plus the parity for field pictures. No
+multiplier forms it. Each slot has a row base register, which holds the address of word 0 on the picture line above
+the slot's current block row ``R'`` (line ``4R'-1``). Output ``k`` of that block row lies ``k`` line steps below the row
+base, where a line step is ``PITCH`` in a frame picture and ``2 PITCH`` in a field picture. Three times each pitch is
+held in a register, and the other multiples are shifts. The address then takes these pipeline stages, and no path
+through a stage holds more than one addition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - stage
+     - work
+   * - request
+     - registers the data, the word, the slot, ``k`` line steps, and an addend for the row base: the offset of the
+       slot's first row for its first request in the picture, one macroblock row of line steps (8 for luma, 4 for
+       chroma) when the prior macroblock row has changed since the slot's previous request, or else 0
+   * - line
+     - adds the addend to the slot's row base and writes the sum back to the slot, and adds the word to the ``k``
+       line steps
+   * - address
+     - adds the two in the low 18 bits
+   * - port
+     - adds that carry to the upper 12 bits, in the request register behind ``wr_valid``
+
+When a slot's first request in a picture enters the request stage, the slot's row base register takes the plane's
+base. The addend of that request then moves it to line ``-1`` of the picture, or to line 3 for the lower luma half.
+The row base of block row 0 can lie below the plane's base and wrap below address 0. Its output ``k`` = 0 is never
+written, and every sum is taken modulo 2^32, so the wrap does no harm.
+
+One bit per slot tells a change of row: the lowest bit of the prior macroblock row of the slot's last request. This is
+enough because the prior macroblock rows of a slot's successive requests start at 0, never decrease and never skip a
+row. The blocks of a slot arrive in raster order. In macroblock row ``m`` the slot's left-edge block comes first, and
+below row 0 it writes the deferred column of row ``m-1``. Every other block of row ``m`` writes its left neighbour's
+column in row ``m``, and the four flush blocks write row ``H-1`` after all others. Each of the rows 0 to ``H-1`` reaches
+every slot, because the outputs ``k`` = 1 to 3 of a deferred column are always written. The two luma slots each see
+one block row per macroblock row.
+
+The slot flags are cleared while the boundary tracker is idle. It is idle between pictures, when the pipeline is empty,
+and throughout a core reset. The bases, pitches and structure do not change within a picture. The registers with three
+times each pitch and the lower half's first offset follow the pitches and the structure one cycle late. The core takes
+the structure when a picture's first beat is offered and loads the pitches before it takes that beat. A slot's first
+request is always output ``k`` = 1, which reads the lower half's first offset in the lower luma slot, and three times a
+pitch is first read by a request of output ``k`` = 3. Neither comes before the picture's second block, because the first
+block makes no request, and the second block's first request enters the request stage 9 cycles after its last beat is
+taken. A stall holds the request, line and address stages and the slot registers together, so each request updates its
+slot exactly once. A block's first request reaches the port 12 cycles after its last beat is taken, and its last one 16
+cycles after.
 
 Picture sequence
 ~~~~~~~~~~~~~~~~
@@ -261,12 +305,13 @@ Scan and clock gating
 ---------------------
 
 Clock gates are instantiated in the RTL through ``drw_clock_gate`` (``sg13g2_slgcp_1``), with their test enable on
-``scan_en``: one for each lane's pipeline stage, each store row, each vertical buffer and each writer slot. Their
-enables include the stall. The flow replaces every flop with a scan flop and stitches twelve chains by location, eleven
-in the ``clk`` domain and one in the ``apb_pclk`` domain, each within 5% of the longest, with no lock-up latches. No
-chain ends on a synchronizer's first stage. The flop counts set the number: the RTL has 5,137 ``clk`` flops and 472
-``apb_pclk`` flops, which gives chains of 467 and 472 flops (98.9%). Ten core chains of 514 would leave the APB chain at
-91.8%, and nine of 571 at 82.7%.
+``scan_en``: one for each lane's pipeline stage, each store row and each vertical buffer, and two for each writer slot
+(its word slot and its row base). Their enables include the stall. The flow replaces every flop with a scan flop and
+stitches twelve chains by location, eleven in the ``clk`` domain and one in the ``apb_pclk`` domain, each within 5% of
+the longest, with no lock-up latches. No chain ends on a synchronizer's first stage. The flop counts set the number: the
+RTL has 5,194 ``clk`` flops and 472 ``apb_pclk`` flops after synthesis (``make synth``), which gives core chains of 472
+or 473 flops and an APB chain of 472 (99.8%). Ten core chains of 520 would leave the APB chain at 90.8%, and nine of 578
+at 81.7%.
 
 Sizes
 -----
@@ -301,8 +346,8 @@ Sizes
      - vertical window and ``LANES`` lanes
      - 900 flops
    * - ``drw_writer``
-     - word slots, address, request register, east copy of ``wr_ready``
-     - 500 flops
+     - word slots, row bases, address, request register, east copy of ``wr_ready``
+     - 950 flops
    * - ``drw_apb_regs``
      - APB3 register file
      - 450 flops
@@ -322,3 +367,20 @@ The RTL was frozen at commit ``33457c1``, after the changes that the placement r
 for. The outline that it was fixed against is a die of 1655.64 x 1103.76 um with a core of 1634.88 x 1088.64 um,
 sized at 53.01% starting utilization from the first synthesis. The frozen RTL fills 53.18% of that core at the
 floorplan. A later RTL change needs a reason from a report, a review or a failing test, and its commit names it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - change after the freeze
+     - reason
+   * - The writer forms each address from a row base per slot that advances by one macroblock row, instead of
+       multiplying the line by the pitch for every request (section *Output stage*). The write requests, their order,
+       their cycles and the stall rule at the port are unchanged.
+     - Run 14 missed setup at the slow corner by 1.974 ns (TNS -25.95 ns on 35 endpoints), all on the writer's
+       address stages. Their 188 registers spread over 1 mm, and the nets of the line times pitch product went round
+       the north banks.
+
+The change adds 117 flops to the writer (948 against 831 at synthesis). The upper six bits of the prior block row are
+no longer read, so synthesis drops 60 token flops in the tracker and both filters, and the ``clk`` domain grows from
+5,137 to 5,194 flops. The reworked RTL fills 53.26% of the core at the floorplan (``make floorplan``).

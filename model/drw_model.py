@@ -162,6 +162,15 @@ def random_config(generator, width_mb, height_mb):
     return Config(width_mb, height_mb, [luma_base, cb_base, cr_base], [luma_pitch, chroma_pitch], sets)
 
 
+def wrap_config(generator, width_mb, height_mb, structure, pitches, luma_base):
+    lines = 1 if structure == STRUCT_FRAME else 2
+    luma_pitch, chroma_pitch = pitches
+    cb_base = (luma_base + luma_pitch * 8 * height_mb * lines + 4 * generator.randrange(0, 64)) & 0xFFFFFFFC
+    cr_base = (cb_base + chroma_pitch * 4 * height_mb * lines + 4 * generator.randrange(0, 64)) & 0xFFFFFFFC
+    sets = [(random_coef(generator), random_coef(generator)) for _ in range(6)]
+    return Config(width_mb, height_mb, [luma_base, cb_base, cr_base], [luma_pitch, chroma_pitch], sets)
+
+
 CASES = {
     # name: (width_mb, height_mb, structure, style, seed)
     "frame_1x1": (1, 1, STRUCT_FRAME, "noise", 1),
@@ -172,6 +181,15 @@ CASES = {
     "top_3x2": (3, 2, STRUCT_TOP, "noise", 6),
     "bottom_2x3": (2, 3, STRUCT_BOTTOM, "ramp", 7),
     "wide_128x1": (128, 1, STRUCT_FRAME, "noise", 8),
+}
+
+# Pitches near the top of their 14-bit fields. The luma base puts the luma, Cb and Cr
+# plane in turn across 2^32, so that the addresses wrap inside the plane.
+PITCH_CASES = {
+    # name: (width_mb, height_mb, structure, style, seed, (luma pitch, chroma pitch), luma base)
+    "pitch_frame_3x3": (3, 3, STRUCT_FRAME, "noise", 9, (0xFFFC, 0xFFF8), 0xFFF40010),
+    "pitch_top_2x3": (2, 3, STRUCT_TOP, "ramp", 10, (0xFFF0, 0xFFFC), 0xFFC40300),
+    "pitch_bottom_4x2": (4, 2, STRUCT_BOTTOM, "noise", 11, (0xC004, 0xFFFC), 0xFFCFFE00),
 }
 
 
@@ -199,6 +217,11 @@ def generate(output):
     for name, (width_mb, height_mb, structure, style, seed) in CASES.items():
         generator = random.Random(seed)
         config = random_config(generator, width_mb, height_mb)
+        planes = random_planes(config, generator, style)
+        write_case(os.path.join(output, name), config, structure, planes)
+    for name, (width_mb, height_mb, structure, style, seed, pitches, luma_base) in PITCH_CASES.items():
+        generator = random.Random(seed)
+        config = wrap_config(generator, width_mb, height_mb, structure, pitches, luma_base)
         planes = random_planes(config, generator, style)
         write_case(os.path.join(output, name), config, structure, planes)
 

@@ -275,6 +275,7 @@ module drw
     .luma_pitch(cfg.luma_pitch),
     .chroma_pitch(cfg.chroma_pitch),
     .structure(structure),
+    .idle(idle),
     .in_valid(vertical_valid),
     .in_pass(vertical_pass),
     .in_output_row(vertical_output_row),

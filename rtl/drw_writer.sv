@@ -14,6 +14,7 @@ module drw_writer
   input  logic [15:2]           luma_pitch,
   input  logic [15:2]           chroma_pitch,
   input  logic [1:0]            structure,
+  input  logic                  idle,
   input  logic                  in_valid,
   input  logic [0:0]            in_pass,
   input  logic [2:0]            in_output_row,
@@ -35,34 +36,51 @@ module drw_writer
   logic [3:0][4:0][23:0]  slots;
   logic [23:0]            head;
   logic                   complete;
-  logic [9:0]             line;
-  logic                   field;
-  logic [10:0]            frame_line;
+
+  logic        top;
+  logic        field;
+  logic [15:0] luma_triple_q;
+  logic [15:0] chroma_triple_q;
+  logic [16:0] lower_start_q;
+
+  logic [3:0][31:2] plane_base;
+  logic [3:0][31:2] slot_base;
+  logic [3:0]       slot_started;
+  logic [3:0]       slot_odd;
+  logic             prior_odd;
+  logic             first;
+  logic             advance;
+  logic             unused_prior_row;
+  logic [15:2]      pitch;
+  logic [15:0]      triple;
+  logic [15:0]      multiple;
+  logic [19:0]      addend;
+  logic             carry;
 
   logic        request_clock;
   logic        request_valid_q;
   logic [31:0] request_data_q;
-  logic [31:2] request_base_q;
-  logic [15:2] request_pitch_q;
-  logic [10:0] request_line_q;
   logic [7:0]  request_word_q;
+  logic [3:0]  request_slot_q;
+  logic [16:0] request_multiple_q;
+  logic [19:0] request_addend_q;
+  logic        request_carry_q;
 
-  logic [31:2] base;
-  logic [15:2] pitch;
+  logic [31:2] selected_base;
+  logic [31:2] base_next;
 
-  logic        product_clock;
-  logic        product_valid_q;
-  logic [31:0] product_data_q;
-  logic [19:0] product_low_q;
-  logic [18:0] product_high_q;
-  logic [8:0]  product_base_low_q;
-  logic [31:10] product_base_high_q;
+  logic        line_clock;
+  logic        line_valid_q;
+  logic [31:0] line_data_q;
+  logic [31:2] line_base_q;
+  logic [17:0] line_offset_q;
 
   logic        address_clock;
   logic        address_valid_q;
   logic [31:0] address_data_q;
-  logic [24:0] address_offset_q;
-  logic [31:2] address_base_q;
+  logic [31:20] address_high_q;
+  logic        address_carry_q;
+  logic [19:2] address_low_q;
 
   logic        port_clock;
   logic        wr_valid_q;
@@ -144,19 +162,117 @@ module drw_writer
   end
 
   assign complete = in_valid & (in_pass == 1'b0) & in_prior_valid;
-  assign line = {in_prior_row, 2'b00} + 10'(in_output_row) - 10'd1;
-  assign field = (structure == STRUCT_TOP) | (structure == STRUCT_BOTTOM);
-  assign frame_line = field ? {line, structure == STRUCT_BOTTOM} : {1'b0, line};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid_q <= 1'b0;
-      product_valid_q <= 1'b0;
+      line_valid_q <= 1'b0;
       address_valid_q <= 1'b0;
     end else if (run) begin
       request_valid_q <= complete;
-      product_valid_q <= request_valid_q;
-      address_valid_q <= product_valid_q;
+      line_valid_q <= request_valid_q;
+      address_valid_q <= line_valid_q;
+    end
+  end
+
+  // picture structure
+  assign top = (structure == STRUCT_TOP);
+  assign field = (structure == STRUCT_TOP) | (structure == STRUCT_BOTTOM);
+
+  // These follow the configuration one cycle late. A request reaches them
+  // tens of cycles after a configuration load at the earliest.
+  always_ff @(posedge clk) begin
+    luma_triple_q <= {1'b0, luma_pitch, 1'b0} + 16'(luma_pitch);
+    chroma_triple_q <= {1'b0, chroma_pitch, 1'b0} + 16'(chroma_pitch);
+    lower_start_q <= (17'(luma_pitch) << (2 + field)) - (17'(luma_pitch) << top);
+  end
+
+  // plane of each slot
+  assign plane_base[GROUP_LUMA_UPPER] = luma_base;
+  assign plane_base[GROUP_LUMA_LOWER] = luma_base;
+  assign plane_base[GROUP_CB] = cb_base;
+  assign plane_base[GROUP_CR] = cr_base;
+
+  // A slot's requests move to the next macroblock row one row at a time, so
+  // the lowest bit of the prior macroblock row tells when to advance.
+  assign prior_odd = in_group[1] ? in_prior_row[0] : in_prior_row[1];
+  assign first = ~slot_started[in_group];
+  assign advance = prior_odd ^ slot_odd[in_group];
+  assign unused_prior_row = ^in_prior_row[7:2];
+
+  // Each slot keeps the word address of word 0 on the line above its
+  // current block row. It takes the plane's base as its first request in a
+  // picture enters the request stage, which the line stage then moves to the
+  // slot's first row.
+  for (genvar g = 0; g < 4; g++) begin : g_row
+    logic        started_q;
+    logic        odd_q;
+    logic        first_load;
+    logic        line_load;
+    logic        base_clock;
+    logic [31:2] base_q;
+
+    // The tracker is idle throughout a core reset, so this clear also acts
+    // as the reset of both flags.
+    always_ff @(posedge clk) begin
+      if (idle) begin
+        started_q <= 1'b0;
+        odd_q <= 1'b0;
+      end else if (complete & run & (in_group == 2'(g))) begin
+        started_q <= 1'b1;
+        odd_q <= prior_odd;
+      end
+    end
+
+    assign first_load = complete & run & (in_group == 2'(g)) & ~started_q;
+    assign line_load = request_valid_q & run & request_slot_q[g];
+
+    drw_clock_gate u_gate (
+      .clk(clk),
+      .enable(first_load | line_load),
+      .test_enable(scan_en),
+      .gclk(base_clock)
+    );
+
+    always_ff @(posedge base_clock) begin
+      base_q <= started_q ? base_next : plane_base[g];
+    end
+
+    assign slot_started[g] = started_q;
+    assign slot_odd[g] = odd_q;
+    assign slot_base[g] = base_q;
+  end
+
+  // output row times the line pitch
+  assign pitch = in_group[1] ? chroma_pitch : luma_pitch;
+  assign triple = in_group[1] ? chroma_triple_q : luma_triple_q;
+
+  always_comb begin
+    case (in_output_row)
+      3'd0: multiple = 16'd0;
+      3'd1: multiple = 16'(pitch);
+      3'd2: multiple = {1'b0, pitch, 1'b0};
+      3'd3: multiple = triple;
+      default: multiple = {pitch, 2'b00};
+    endcase
+  end
+
+  // The first request moves the slot from the plane's base to the picture
+  // line above line 0, or to line 3 for the lower luma half. Later requests
+  // add one macroblock row of lines when the row changes. The addend is
+  // signed, and the carry completes the negation of the first case.
+  always_comb begin
+    addend = 20'd0;
+    carry = 1'b0;
+    if (first) begin
+      if (in_group == GROUP_LUMA_LOWER) begin
+        addend = 20'(lower_start_q);
+      end else begin
+        addend = ~(20'(pitch) << top);
+        carry = 1'b1;
+      end
+    end else if (advance) begin
+      addend = 20'(pitch) << (in_group[1] ? 2 + field : 3 + field);
     end
   end
 
@@ -167,55 +283,55 @@ module drw_writer
     .gclk(request_clock)
   );
 
-  // select the plane's base and pitch
-  always_comb begin
-    case (in_group)
-      GROUP_CB: base = cb_base;
-      GROUP_CR: base = cr_base;
-      default: base = luma_base;
-    endcase
-    pitch = in_group[1] ? chroma_pitch : luma_pitch;
-  end
-
   always_ff @(posedge request_clock) begin
     request_data_q <= {entry[0], head};
-    request_base_q <= base;
-    request_pitch_q <= pitch;
-    request_line_q <= frame_line;
     request_word_q <= in_prior_column;
+    for (int g = 0; g < 4; g++) begin
+      request_slot_q[g] <= (in_group == 2'(g));
+    end
+    request_multiple_q <= 17'(multiple) << field;
+    request_addend_q <= addend;
+    request_carry_q <= carry;
   end
 
-  // Split the line times pitch product over two stages, with the line's
-  // low six bits and high five bits, to keep each stage to one carry chain.
-  // The word is added to the base's low byte here and the carry to its upper
-  // bits in the next stage, to keep the base's carry chain out of this stage.
-  drw_clock_gate u_product_gate (
+  // move the slot's row base
+  always_comb begin
+    selected_base = '0;
+    for (int g = 0; g < 4; g++) begin
+      selected_base = selected_base | (slot_base[g] & {30{request_slot_q[g]}});
+    end
+  end
+
+  assign base_next = selected_base
+                   + {{10{request_addend_q[19]}}, request_addend_q}
+                   + 30'(request_carry_q);
+
+  drw_clock_gate u_line_gate (
     .clk(clk),
     .enable(request_valid_q & run),
     .test_enable(scan_en),
-    .gclk(product_clock)
+    .gclk(line_clock)
   );
 
-  always_ff @(posedge product_clock) begin
-    product_data_q <= request_data_q;
-    product_low_q <= 20'(request_line_q[5:0]) * 20'(request_pitch_q);
-    product_high_q <= 19'(request_line_q[10:6]) * 19'(request_pitch_q);
-    product_base_low_q <= 9'(request_base_q[9:2]) + 9'(request_word_q);
-    product_base_high_q <= request_base_q[31:10];
+  always_ff @(posedge line_clock) begin
+    line_data_q <= request_data_q;
+    line_base_q <= base_next;
+    line_offset_q <= 18'(request_multiple_q) + 18'(request_word_q);
   end
 
   drw_clock_gate u_address_gate (
     .clk(clk),
-    .enable(product_valid_q & run),
+    .enable(line_valid_q & run),
     .test_enable(scan_en),
     .gclk(address_clock)
   );
 
+  // Add the offset to the low 18 bits here and the carry to the upper 12 in
+  // the port stage, to keep one carry chain out of each.
   always_ff @(posedge address_clock) begin
-    address_data_q <= product_data_q;
-    address_offset_q <= {product_high_q, 6'd0} + 25'(product_low_q);
-    address_base_q[9:2] <= product_base_low_q[7:0];
-    address_base_q[31:10] <= product_base_high_q + 22'(product_base_low_q[8]);
+    address_data_q <= line_data_q;
+    {address_carry_q, address_low_q} <= 19'(line_base_q[19:2]) + 19'(line_offset_q);
+    address_high_q <= line_base_q[31:20];
   end
 
   // The request register drops wr_valid on a stall instead of holding it,
@@ -240,7 +356,7 @@ module drw_writer
       wr_addr_q <= '0;
       wr_data_q <= '0;
     end else begin
-      wr_addr_q <= address_base_q + 30'(address_offset_q);
+      wr_addr_q <= {address_high_q + 12'(address_carry_q), address_low_q};
       wr_data_q <= address_data_q;
     end
   end
@@ -248,6 +364,6 @@ module drw_writer
   assign wr_valid = wr_valid_q;
   assign wr_addr = {wr_addr_q, 2'b00};
   assign wr_data = wr_data_q;
-  assign busy = request_valid_q | product_valid_q | address_valid_q | wr_valid_q;
+  assign busy = request_valid_q | line_valid_q | address_valid_q | wr_valid_q;
 
 endmodule

@@ -32,6 +32,8 @@ module drw_tb;
   localparam int CASE_COUNT = 8;
   localparam string CASE_NAMES[CASE_COUNT] = '{"frame_1x1", "frame_1x4", "frame_2x2", "frame_3x2", "frame_5x1",
                                                 "top_3x2", "bottom_2x3", "wide_128x1"};
+  localparam int PITCH_CASE_COUNT = 3;
+  localparam string PITCH_CASE_NAMES[PITCH_CASE_COUNT] = '{"pitch_frame_3x3", "pitch_top_2x3", "pitch_bottom_4x2"};
   localparam int MAX_CASE_BEATS = 65536;
   localparam int MAX_CASE_WRITES = 32768;
 
@@ -1536,6 +1538,53 @@ module drw_tb;
     random_stall_percent = 0;
   endtask
 
+  // pitches up to 0xfffc in every structure, with addresses that wrap past 2^32
+  task automatic run_pitches();
+    picture list[$];
+    picture p;
+    int mismatches;
+
+    // reference cases, checked against the bench's model first
+    for (int i = 0; i < PITCH_CASE_COUNT; i++) begin
+      p = load_case(PITCH_CASE_NAMES[i], mismatches);
+      if (mismatches == 0)
+        $display("case %s: bench model matches the reference writes", PITCH_CASE_NAMES[i]);
+      else
+        $display("case %s: bench model differs from the reference writes in %0d words", PITCH_CASE_NAMES[i],
+                 mismatches);
+      if (p != null)
+        list.push_back(p);
+    end
+    bring_up();
+
+    // both pitches at the top of their fields
+    for (int structure = 0; structure < 3; structure++) begin
+      p = new_picture(2, 3, structure);
+      p.wrap_config(rng, 32'h0000_fffc, 32'h0000_fffc);
+      list.push_back(p);
+    end
+
+    // random pitches over the whole field
+    for (int i = 0; i < 9; i++) begin
+      int width;
+      width = rng.range(1, 4);
+      p = new_picture(width, rng.range(1, 3), i % 3);
+      p.wrap_config(rng, 32'(4 * rng.range(2 * width, 16383)), 32'(4 * rng.range(width, 16383)));
+      list.push_back(p);
+    end
+
+    // a full-width row
+    p = new_picture(128, 1, TOP_FIELD);
+    p.wrap_config(rng, 32'(4 * rng.range(12288, 16383)), 32'(4 * rng.range(12288, 16383)));
+    list.push_back(p);
+
+    foreach (list[i])
+      $display("picture %0d (%s): pitches %h and %h, bases %h, %h and %h", list[i].id, list[i].name,
+               list[i].config_words[4], list[i].config_words[5], list[i].config_words[1], list[i].config_words[2],
+               list[i].config_words[3]);
+    play(list);
+  endtask
+
   // wait until a picture has taken some beats
   task automatic wait_beats(picture p, int count);
     while (!p.started || p.beats_taken < count)
@@ -2025,6 +2074,7 @@ module drw_tb;
       "cases": run_cases();
       "frames": run_frames();
       "wide": run_wide();
+      "pitches": run_pitches();
       "stalls": run_stalls();
       "gaps": run_gaps();
       "core_reset": run_core_reset();

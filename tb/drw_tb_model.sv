@@ -367,6 +367,23 @@ package drw_tb_model;
         config_words[i] = rng.coefficients(wild && rng.chance(50));
     endfunction
 
+    // given pitches, with the planes in a row that crosses 2^32 at a random point
+    function void wrap_config(random_source rng, bit [31:0] luma_pitch, bit [31:0] chroma_pitch);
+      bit [31:0] luma_size;
+      bit [31:0] chroma_size;
+      bit [31:0] span;
+      int lines;
+      lines = structure == TOP_FIELD || structure == BOTTOM_FIELD ? 2 : 1;
+      luma_size = luma_pitch * 32'(8 * height * lines);
+      chroma_size = chroma_pitch * 32'(4 * height * lines);
+      span = luma_size + 2 * chroma_size;
+      config_words[1] = 32'h0 - ((32'd4 + rng.next() % (span - 32'd8)) & 32'hffff_fffc);
+      config_words[2] = config_words[1] + luma_size;
+      config_words[3] = config_words[2] + chroma_size;
+      config_words[4] = luma_pitch;
+      config_words[5] = chroma_pitch;
+    endfunction
+
     // samples: noise, ramps with noise, or hard extremes
     function void fill_samples(random_source rng, int style);
       for (int plane = 0; plane < 3; plane++) begin
