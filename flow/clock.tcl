@@ -46,7 +46,24 @@ foreach {bank pin} $::drw_bank_clocks {
   set buffer [odb::dbInst_create $block $bank_buffer clk_bank_$index]
   $buffer setLocation $pin_x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set input [[$best findITerm A] getNet]
+
+  # Feed a bank whose pins face a channel from the channel's mouth, like its registers
+  # Its buffer stands in the column gap beside the channel, since the channel is fenced for
+  # the registers and the cells that the clock step placed before the tree was built.
+  foreach group [$block getGroups] {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    if {$pin_x >= [$box xMin] && $pin_x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      set mouth [$block findInst clk_tap_[$group getName]_gates]
+      set input [[$mouth findITerm X] getNet]
+      lassign [$mouth getLocation] mouth_x mouth_y
+      set outer [expr {$below ? [$box yMax] + 2 * $dbu : [$box yMin] - 6 * $dbu}]
+      $buffer setLocation $mouth_x $outer
+      set best $mouth
+      set best_distance [expr {abs($mouth_x - $pin_x) + abs($outer - $pin_y)}]
+    }
+  }
+  [$buffer findITerm A] connect $input
   set net [odb::dbNet_create $block clk_bank_$index]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
@@ -124,48 +141,6 @@ while {[llength $queue]} {
 }
 puts "clock: $split clock nets split to the fanout limit"
 
-# Move each leaf buffer to its loads
-# The builder legalizes a leaf buffer off the banks, so a cluster in the channel between two
-# banks got its driver on the far side of a bank, with up to 1,060 um of routed leaf wire.
-set queue [list [[$block findBTerm clk] getNet]]
-set moved 0
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  set driver ""
-  set sinks 0
-  set sum_x 0
-  set sum_y 0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      continue
-    }
-    incr loads
-    set inst [$iterm getInst]
-    foreach output {X GCLK} {
-      set next [$inst findITerm $output]
-      if {$next ne "NULL" && [$next getNet] ne "NULL"} { lappend queue [$next getNet] }
-    }
-    if {[[$iterm getMTerm] getName] in {CLK A_CLK}} {
-      set box [$inst getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr sinks
-    }
-  }
-  if {$driver eq "" || $sinks == 0 || $sinks != $loads || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
-  set box [$driver getBBox]
-  set x [expr {$sum_x / $sinks - [$box getDX] / 2}]
-  set y [expr {$sum_y / $sinks - [$box getDY] / 2}]
-  lassign [$driver getLocation] old_x old_y
-  if {abs($x - $old_x) + abs($y - $old_y) < 100 * $dbu} continue
-  $driver setLocation $x $y
-  $driver setPlacementStatus PLACED
-  incr moved
-}
-puts "clock: $moved leaf buffers moved to their loads"
-
 # Buffer the far loads of clock nets with a slow edge
 # Sign-off holds every clock pin to 150 ps at the typical corner, about 170 ps at the slow
 # one, and a leaf that spans part of a bank stack exceeds it even behind a sg13g2_buf_16.
@@ -242,6 +217,11 @@ for {set round 1} {$round <= 10} {incr round} {
     if {$arrival > $latest} { set latest $arrival }
   }
   set target [expr {$latest - $balance_window}]
+  if {$round == 1} {
+    foreach item [lrange [lsort -real -decreasing -index 3 $timed] 0 4] {
+      puts [format "clock: late leaf %s at %.3f ns, %d sinks" [[lindex $item 0] getName] [lindex $item 3] [llength [lindex $item 1]]]
+    }
+  }
   set added 0
   foreach item $timed {
     lassign $item driver flops pure arrival
@@ -273,6 +253,12 @@ for {set round 1} {$round <= 10} {incr round} {
 # Port delays then count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(DRW_SDC)
+
+# Bound the APB reset's cone as shift mode does
+# In shift mode the reset pin drives this cone through the synchronizer's bypass within one core
+# period, while functional timing starts it at the synchronizer with a whole APB period, so the
+# flow saw no need to repair the buffer chains that missed the shift bound by 8 ps in run 14.
+set_max_delay 6.5 -from [get_cells u_apb_reset.core_q*]
 estimate_parasitics -placement
 
 # Repair setup and hold, then legalize

@@ -66,7 +66,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DRW_ROOT)/flow/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(DRW_ROOT)/flow/pin_registers.tcl
-export POST_GLOBAL_PLACE_TCL = $(DRW_ROOT)/flow/supply.tcl
+export POST_GLOBAL_PLACE_TCL = $(DRW_ROOT)/flow/gather.tcl
 # Split the tie nets into groups of at most 8 loads by location, before legalization
 export POST_RESIZE_TCL = $(DRW_ROOT)/flow/ties.tcl
 export DRW_TIE_FANOUT = 8
@@ -75,6 +75,8 @@ export DRW_SCAN_CHAINS = clk:11 apb_pclk:1
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# longest side of a clock gate's registers before the gate is cloned
+export DRW_GATE_SPAN = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DRW_ROOT)/flow/trunk.tcl
 export POST_CTS_TCL = $(DRW_ROOT)/flow/clock.tcl
@@ -82,6 +84,8 @@ export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing
+# connect the supplies of the buffers that repair adds on the global routes
+export POST_GLOBAL_ROUTE_TCL = $(DRW_ROOT)/flow/supply.tcl
 # Fill after routing, so that the antenna repair has room for its diodes, and with plain
 # fill cells only, since decap cells break Metal1 spacing here.
 export FILL_CELLS =

@@ -1,37 +1,21 @@
-# ECO round on the routed database
+# ECO round after detailed routing
 
-# Load both corners and the design
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
-foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
-puts "eco: reading $::env(ECO_INPUT)"
-read_db $::env(ECO_INPUT)
+# The round runs inside the detailed route step, after its antenna rounds, so that the
+# router still holds every net and routes again only what the repair changed. A fresh
+# session's detailed_route routed every net over the existing wires (DRT-0206).
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(DRW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set ::eco_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+set ::eco_route_args [concat [lrange $::all_args 2 end] [list -output_drc $::eco_report]]
 
-# Read parasitics for both corners
-# ECO_PARASITICS is a folder with slow and fast SPEF files, such as sign-off's parasitics folder.
-# Without it the round extracts with the flow's rules, the same file for both corners.
-proc eco_parasitics {} {
-  if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
-    foreach corner {slow fast} {
-      set files [glob -nocomplain $::env(ECO_PARASITICS)/*${corner}*.spef]
-      if {[llength $files] != 1} {
-        utl::error FLW 931 "Expected one $corner SPEF in $::env(ECO_PARASITICS), found [llength $files]."
-      }
-      puts "eco: $corner parasitics from [lindex $files 0]"
-      read_spef -corner $corner [lindex $files 0]
-    }
-  } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/eco_extracted.spef
-    write_spef $spef
-    foreach corner {slow fast} { read_spef -corner $corner $spef }
-    puts "eco: parasitics extracted with $::env(RCX_RULES)"
-  }
+# Extract with the router's rules and read the result for both corners
+# The flow has one set of extraction rules, so both corners take the same file.
+proc eco_parasitics {label} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/eco_$label.spef
+  write_spef $spef
+  foreach corner {slow fast} { read_spef -corner $corner $spef }
+  puts "eco: $label parasitics extracted with $::env(RCX_RULES)"
 }
 
 # Count the nets over the kit's fanout limit of 8, antenna diodes aside
@@ -68,109 +52,85 @@ proc eco_figures {label} {
   return [expr {$misses + $slew + $capacitance + $fanout + $antennas}]
 }
 
-eco_parasitics
-set misses [eco_figures before]
-
-# Write the database unchanged when nothing misses
-if {$misses == 0} {
-  puts "eco: nothing to fix"
-  write_db $::env(ECO_OUTPUT)
-  puts "eco: done"
-  exit
-}
-
-# Record every cell's master and place
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-# Repair on the routed parasitics
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# Legalize the new and resized cells only
-# The other cells are locked, so that their wires stay as routed.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Route what changed and fail on any violation that the router leaves
+proc eco_route {} {
+  file delete $::eco_report
+  detailed_route {*}$::eco_route_args
+  if {![file exists $::eco_report]} {
+    utl::error FLW 933 "The ECO's detailed route wrote no report $::eco_report."
   }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Unroute each net on a new, resized or moved cell
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
-  }
-}
-
-# Route the nets of the bank pins and of the block's ports again as well
-# The router keeps its off-grid access to those pins as a slanted segment, which it
-# cannot read back (DRT-1010).
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
-  }
-}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
-}
-foreach net [dict values $changed] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: [dict size $changed] nets to route again"
-global_route -end_incremental
-
-# Route the changed nets and repair antennas
-# The rounds are bounded, and the ECO fails when the router leaves any violation.
-set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-file mkdir $::env(REPORTS_DIR)
-set route_args [list -output_drc $drc_report -droute_end_iter 3 -verbose 1]
-proc eco_route {arguments report} {
-  file delete $report
-  detailed_route {*}$arguments
-  if {![file exists $report]} {
-    utl::error FLW 933 "The ECO's detailed route wrote no report $report."
-  }
-  set handle [open $report]
+  set handle [open $::eco_report]
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
   if {$violations > 0} {
-    utl::error FLW 932 "The ECO's detailed route left $violations violations, see $report."
+    utl::error FLW 932 "The ECO's detailed route left $violations violations, see $::eco_report."
   }
+  puts "eco: detailed route clean"
 }
-eco_route $route_args $drc_report
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas
-  eco_route $route_args $drc_report
-  incr round
+
+set_propagated_clock [all_clocks]
+eco_parasitics before
+set misses [eco_figures before]
+
+if {$misses > 0} {
+  # Record every cell's master and place
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+
+  # Repair on the routed parasitics
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  repair_design -verbose
+  repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+  # Legalize the new and resized cells only
+  # The other cells are locked, so that their wires stay as routed.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  # Unroute each net on a new, resized or moved cell
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+    }
+  }
+  foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: [dict size $changed] nets to route again"
+  global_route -end_incremental
+
+  # Route the changed nets and repair antennas, in bounded rounds
+  eco_route
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas
+    eco_route
+    incr round
+  }
+
+  # Time the result on fresh parasitics
+  eco_parasitics after
+  eco_figures after
 }
 
 # Fill and connect the supplies
-filler_placement $::env(DRW_FILL_CELLS)
-global_connect
-
-# Time the result on fresh parasitics
-eco_parasitics
-eco_figures after
-write_db $::env(ECO_OUTPUT)
+source [file join [file dirname [info script]] fill.tcl]
 puts "eco: done"

@@ -21,7 +21,7 @@ flow_gate = echo "gate: $(1)" && $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_GATE) RUN_LO
   GATE_LOG=$(FLOW_LOGS)/gate_$(1) && grep -q '^gate: $(1) passed' $(FLOW_LOGS)/gate_$(1).log
 
 .PHONY: synth floorplan gplace place cts early floorplan-check floorplan-check-case gate-case ci flow-report flow-image
-.PHONY: run-floorplan route final eco run-eco views run-views signoff route-image
+.PHONY: run-floorplan grt route final eco run-eco views run-views signoff route-image
 
 # Stages: each builds only when the content of its inputs changed, and its gate always runs
 synth:
@@ -38,7 +38,7 @@ floorplan: synth
 	@$(call flow_gate,floorplan,$(FLOW_RESULTS)/2_floorplan.odb)
 
 gplace: floorplan
-	@$(FLOW_STAGE) gplace --after floorplan --inputs $(addprefix $(DRW_ROOT)/flow/, scan_stitch.tcl pin_registers.tcl supply.tcl) \
+	@$(FLOW_STAGE) gplace --after floorplan --inputs $(addprefix $(DRW_ROOT)/flow/, scan_stitch.tcl pin_registers.tcl channels.tcl gather.tcl fences.tcl) \
 	  --settings $(FLOW_SETTINGS):setup,placement --outputs $(FLOW_RESULTS)/3_3_place_gp.odb \
 	  -- $(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@$(call flow_gate,gplace,$(FLOW_RESULTS)/3_3_place_gp.odb)
@@ -53,10 +53,15 @@ cts: place
 	  --outputs $(FLOW_RESULTS)/4_cts.odb -- $(FLOW_ORFS) do-cts
 	@$(call flow_gate,cts,$(FLOW_RESULTS)/4_cts.odb)
 
-route: cts
-	@$(FLOW_STAGE) route --after cts --inputs $(DRW_ROOT)/flow/routing.tcl $(DRW_ROOT)/flow/fill.tcl \
+grt: cts
+	@$(FLOW_STAGE) grt --after cts --inputs $(DRW_ROOT)/flow/routing.tcl $(DRW_ROOT)/flow/supply.tcl --settings $(FLOW_SETTINGS):setup,routing \
+	  --outputs $(FLOW_RESULTS)/5_1_grt.odb -- $(FLOW_ORFS) do-5_1_grt
+	@$(call flow_gate,grt,$(FLOW_RESULTS)/5_1_grt.odb)
+
+route: grt
+	@$(FLOW_STAGE) route --after grt --inputs $(DRW_ROOT)/flow/fill.tcl \
 	  --settings $(FLOW_SETTINGS):setup,routing --outputs $(FLOW_RESULTS)/5_route.odb \
-	  -- $(FLOW_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- $(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@$(call flow_gate,route,$(FLOW_RESULTS)/5_route.odb)
 
 # The final stage writes the netlist, the flow's own extraction and the GDS
@@ -65,53 +70,69 @@ final: route
 	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
 	  -- $(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# ECO round on the routed database, written as its own flow variant
-# ECO_PARASITICS names a folder of slow and fast SPEF files, such as sign-off's; without it the round extracts its own.
+# ECO round, written as its own flow variant
+# The variant routes the globally routed database in detail again, with the repair inside the
+# router's session (flow/eco.tcl), so that the router routes only the nets that the repair changed.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/drw/eco
-ECO_PARASITICS ?=
-eco: final
-	@$(FLOW_STAGE) eco --after final --inputs $(DRW_ROOT)/flow/eco.tcl $(wildcard $(ECO_PARASITICS)/*.spef) --settings $(FLOW_SETTINGS):setup,finishing \
-	  --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds \
-	  -- $(MAKE) --no-print-directory -f $(DRW_ROOT)/flow/flow.mk run-eco DRW_RTL=$(DRW_RTL) FLOW_WORK=$(FLOW_WORK) ECO_PARASITICS=$(ECO_PARASITICS)
+ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/drw/eco
+eco: grt
+	@$(FLOW_STAGE) eco --after grt --inputs $(DRW_ROOT)/flow/eco.tcl $(DRW_ROOT)/flow/fill.tcl $(DRW_ROOT)/flow/names.tcl \
+	  --settings $(FLOW_SETTINGS):setup,routing,finishing --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds \
+	  -- $(MAKE) --no-print-directory -f $(DRW_ROOT)/flow/flow.mk run-eco DRW_RTL=$(DRW_RTL) FLOW_WORK=$(FLOW_WORK)
 
 run-eco:
-	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/drw/eco
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(ECO_RESULTS)/
-	$(FLOW_ORFS) run RUN_SCRIPT=$(DRW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_VARIANT=eco \
-	  ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS) ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb
-	grep -q "^eco: done" $(FLOW_WORK)/logs/ihp-sg13g2/drw/eco/eco.log
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
+	$(FLOW_ORFS) FLOW_VARIANT=eco POST_DETAIL_ROUTE_TCL=$(DRW_ROOT)/flow/eco.tcl do-5_2_route
+	grep -q "^eco: done" $(ECO_LOGS)/5_2_route.log
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Hand-off views from the final database
-VIEWS = $(DRW_ROOT)/build/views
+# VIEWS names the output folder and VIEWS_SOURCE the results folder of the database.
+VIEWS ?= $(DRW_ROOT)/build/views
 VIEWS_SOURCE ?= $(ECO_RESULTS)
 VIEWS_CORNERS = slow fast
+VIEWS_MODES = func shift
 views: eco
-	$(MAKE) --no-print-directory -f $(DRW_ROOT)/flow/flow.mk run-views DRW_RTL=$(DRW_RTL) FLOW_WORK=$(FLOW_WORK) VIEWS_SOURCE=$(VIEWS_SOURCE)
+	$(MAKE) --no-print-directory -f $(DRW_ROOT)/flow/flow.mk run-views DRW_RTL=$(DRW_RTL) FLOW_WORK=$(FLOW_WORK) \
+	  VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS=$(VIEWS)
 
+# Each corner gets its parasitics first, then the stand-alone constraints by mode, then its model.
+# The platform's run target pipes through tee, so each session's success is read from its log.
+VIEWS_WORK = $(FLOW_WORK)/views
+VIEWS_RUN = $(FLOW_ORFS) run VIEWS_ODB=$(VIEWS_SOURCE)/6_final.odb VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
+views_done = grep '^views: ' $(FLOW_LOGS)/$(1).log; grep -q "^views: done $(2)" $(FLOW_LOGS)/$(1).log \
+  || { echo "views: FAIL, see $(FLOW_LOGS)/$(1).log"; exit 1; }
 run-views:
-	mkdir -p $(VIEWS)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	cp $(VIEWS_SOURCE)/6_final.gds $(VIEWS)/drw.gds
-	cp $(DRW_ROOT)/constraints/drw_func.sdc $(VIEWS)/drw_func.sdc
-	cp $(DRW_ROOT)/constraints/drw_shift.sdc $(VIEWS)/drw_shift.sdc
-	for corner in $(VIEWS_CORNERS); do \
-	  $(FLOW_ORFS) run RUN_SCRIPT=$(DRW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEWS_ODB=$(VIEWS_SOURCE)/6_final.odb VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner || exit 1; \
+	@for corner in $(VIEWS_CORNERS); do \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(DRW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEWS_CORNER=$$corner > /dev/null; \
+	  $(call views_done,views_$$corner,$$corner); \
+	  for mode in $(VIEWS_MODES); do \
+	    $(VIEWS_RUN) RUN_SCRIPT=$(DRW_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner \
+	      VIEWS_CORNER=$$corner VIEWS_MODE=$$mode > /dev/null; \
+	    $(call views_done,views_$${mode}_$$corner,$$mode $$corner); \
+	  done; \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(DRW_ROOT)/flow/views_model.tcl RUN_LOG_NAME_STEM=views_model_$$corner VIEWS_CORNER=$$corner > /dev/null; \
+	  $(call views_done,views_model_$$corner,model $$corner); \
 	done
 	@ls -l $(VIEWS)
 
 # Whole sign-off: every stage from a clean build to the GDS, the ECO round, the views, the command and the own scripts
+# The routed database and the ECO variant are built side by side from the global route.
 # When the ECO round fails, the routed database before it is judged and handed off, and the failure is listed.
 # Each failure is printed, and the target fails unless all of them stand in signoff/pending.
 SIGNOFF_FULL = $(DRW_ROOT)/build/signoff-runs/full
 SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(FLOW_WORK)
-	$(MAKE) --no-print-directory -C $(DRW_ROOT) final
+	$(MAKE) --no-print-directory -C $(DRW_ROOT) grt
+	-$(MAKE) --no-print-directory -C $(DRW_ROOT) -j2 -k final eco
+	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "signoff: the routed database was not built"; exit 1; }
 	@failed=""; stage=eco; \
-	$(MAKE) --no-print-directory -C $(DRW_ROOT) eco || { failed="$$failed eco"; stage=base; \
+	test -f $(ECO_RESULTS)/6_final.gds || { failed="$$failed eco"; stage=base; \
 	  echo "signoff: the ECO round failed, so the routed database before it is judged"; }; \
 	results=$(FLOW_WORK)/results/ihp-sg13g2/drw/$$stage; \
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) run-views VIEWS_SOURCE=$$results || failed="$$failed views"; \
@@ -120,6 +141,9 @@ signoff:
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) clock-check CLOCK_DB=$$results/6_final.odb \
 	  CLOCK_SPEF=$$results/6_final.spef || failed="$$failed clock-check"; \
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) xcheck || failed="$$failed xcheck"; \
+	for check in lef-check lef-check-case port-timing port-timing-case; do \
+	  $(MAKE) --no-print-directory -C $(DRW_ROOT) $$check || failed="$$failed $$check"; \
+	done; \
 	for item in $$failed; do grep -q "^$$item " $(DRW_ROOT)/signoff/pending || { echo "signoff: $$item failed and is not pending"; exit 1; }; done; \
 	echo "signoff: done on the $$stage database, failed:$${failed:- none}"
 

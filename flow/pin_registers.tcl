@@ -130,3 +130,6 @@ foreach macro [$block getInsts] {
   }
 }
 puts "pin registers: [expr {[dict size $held] - $before}] bank registers held"
+
+# Keep other cells out of the channels
+source [file join [file dirname [info script]] channels.tcl]

@@ -21,6 +21,83 @@ proc ::trunk_buffer {name x y input} {
 }
 set ::trunk_master $trunk_master
 
+# Note the channel fences and their members
+set fence_of [dict create]
+foreach group [$block getGroups] {
+  if {![string match drw_channel_* [$group getName]]} continue
+  foreach inst [$group getInsts] { dict set fence_of [$inst getName] $group }
+}
+
+# Clone each clock gate whose registers lie in more than one fence, once for each
+# The luma and chroma capture gates each clock two banks in a channel and two outside it,
+# and one tree for both drew its wires round the inner banks.
+# A part that still spans more than DRW_GATE_SPAN is cut across its longer side as well, into
+# at most four, since the builder's tree over a 900 um row of registers was five buffers deep.
+set span [expr {round($::env(DRW_GATE_SPAN) * $dbu)}]
+set clones 0
+foreach gate [$block getInsts] {
+  set gated [$gate findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
+  set parts [dict create]
+  foreach iterm [[$gated getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set name [[$iterm getInst] getName]
+    dict lappend parts [expr {[dict exists $fence_of $name] ? [[dict get $fence_of $name] getName] : "core"}] $iterm
+  }
+  set pieces {}
+  dict for {part members} $parts {
+    set points [lmap iterm $members {
+      set box [[$iterm getInst] getBBox]
+      list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+    }]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set high [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count [expr {min(4, max(1, ($wide > $high ? $wide : $high) / $span + 1))}]
+    set sorted [lsort -integer -index [expr {$wide > $high ? 1 : 2}] $points]
+    for {set index 0} {$index < $count} {incr index} {
+      set first [expr {$index * [llength $sorted] / $count}]
+      set last [expr {($index + 1) * [llength $sorted] / $count - 1}]
+      lappend pieces [list $part [expr {$count > 1 ? "${part}_$index" : $part}] [lrange $sorted $first $last]]
+    }
+  }
+  if {[llength $pieces] < 2} continue
+
+  # Keep the first piece outside the fences on the gate, and give every other piece a clone
+  set kept [lsearch -index 0 $pieces core]
+  if {$kept < 0} { set kept 0 }
+  foreach piece [lreplace $pieces $kept $kept] {
+    lassign $piece part label points
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$label"]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "[[$gated getNet] getName]_$label"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      lassign $point iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    # A clone for a channel stays out of its fence, beside the registers, like the tree's buffers
+    # Fenced on the channel's rows, some clones found no place in the legalizer (DPL-0004).
+    $clone setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+    if {$part ne "core"} { dict set fence_of [$clone getName] [$block findGroup $part] }
+    $clone setPlacementStatus PLACED
+    incr clones
+    puts "trunk: [$gate getName] cloned for the [llength $points] registers of $label"
+  }
+}
+puts "trunk: $clones clock gates cloned"
+
 # Take every sink off the port net
 # The banks' clock pins are held back and hung on the register tree after it is built,
 # because the builder would give them a tree of their own and balance it with delay buffers.
@@ -36,7 +113,16 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "trunk: [llength $sinks] sinks and [expr {[llength $::drw_bank_clocks] / 2}] bank clock pins taken off [$clock_net getName]"
 
-# Find the pin and the core centre
+# Find the bank columns, the pin and the core centre
+set columns [dict create west {} east {}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend columns xs [$box xMin] [$box xMax]
+}
+set edges [lsort -integer -unique [dict get $columns xs]]
+dict set columns west [lrange $edges 0 1]
+dict set columns east [lrange $edges 2 3]
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
@@ -56,10 +142,12 @@ for {set index 1} {$index <= $stations} {incr index} {
   lappend trunk_nets [$net getName]
 }
 set centre_net $net
+set station_net [lindex $trunk_nets end-1]
 
 # Sort the sinks into quadrants, registers apart from clock gates
 set groups [dict create]
 set quadrants [dict create]
+set channel_gates [dict create]
 foreach iterm $sinks {
   set box [[$iterm getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -67,6 +155,10 @@ foreach iterm $sinks {
   set side [expr {$x < $centre_x * $dbu ? "west" : "east"}]
   set half [expr {$y < $centre_y * $dbu ? "south" : "north"}]
   set kind [expr {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] ne "NULL" ? "gates" : "registers"}]
+  if {$kind eq "gates" && [dict exists $fence_of [[$iterm getInst] getName]]} {
+    dict lappend channel_gates [[dict get $fence_of [[$iterm getInst] getName]] getName] [list $iterm $x $y]
+    continue
+  }
   dict lappend groups "${half}${side},$kind" [list $iterm $x $y]
 }
 foreach key [dict keys $groups] { dict set quadrants [lindex [split $key ,] 0] 1 }
@@ -126,6 +218,32 @@ foreach quadrant [lsort [dict keys $quadrants]] {
     incr index
   }
   puts [format "trunk: tap %-10s %5d registers, %3d clock gates in %d groups" $quadrant [llength $registers] [llength $gates] $index]
+}
+
+# Feed the clock gates in each channel from a branch of three buffers
+# The branch leaves the trunk one station before the centre, through a buffer beside the
+# station that keeps the branch's wires off the trunk, so that its gates see as many buffers
+# as those under the taps. Its last buffer sits in the channel's mouth at the column gap, so
+# that only the gates' own nets run along the channel.
+set station [$block findInst $station_net]
+set station_x [expr {[lindex [$station getLocation] 0] / double($dbu)}]
+set station_y [expr {[lindex [$station getLocation] 1] / double($dbu)}]
+if {[dict size $channel_gates]} {
+  set branch_net [trunk_buffer clk_tap_channels [expr {$station_x + 6.0}] $station_y [$block findNet $station_net]]
+  lappend trunk_nets [$branch_net getName]
+}
+foreach name [lsort [dict keys $channel_gates]] {
+  set group [$block findGroup $name]
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set gap_x [expr {([lindex [dict get $columns west] 1] + [lindex [dict get $columns east] 0]) / 2.0 / $dbu}]
+  set mouth_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set middle [trunk_buffer clk_tap_$name [expr {($station_x + $gap_x) / 2.0}] [expr {($station_y + $mouth_y) / 2.0}] \
+    $branch_net]
+  set net [trunk_buffer clk_tap_${name}_gates $gap_x $mouth_y $middle]
+  $group addInst [$block findInst clk_tap_${name}_gates]
+  foreach member [dict get $channel_gates $name] { [lindex $member 0] connect $net }
+  lappend trunk_nets [$middle getName] [$net getName]
+  puts [format "trunk: tap %-16s %3d clock gates from the mouth at (%.1f, %.1f)" $name [llength [dict get $channel_gates $name]] $gap_x $mouth_y]
 }
 
 # Route the trunk on Metal4 and Metal5 at double width and spacing
