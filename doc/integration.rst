@@ -116,9 +116,9 @@ North edge (Metal2), from west to east:
 Views
 -----
 
-``make views`` writes the hand-off views from the database that sign-off judged into ``build/views/``. The small ones
-(LEF, Liberty and SDC) are also kept in the repository under ``views/``. GDS, netlist and SPEF are built, not
-committed.
+``make views`` writes the hand-off views under ``build/views/``, and ``make run-views VIEWS_SOURCE=FOLDER`` writes
+them from a routed database that is already built. The abstract, the timing models and the constraints are also
+committed under ``views/``. Those copies come from the routed database of run 14 before its ECO round.
 
 .. list-table::
    :header-rows: 1
@@ -129,20 +129,23 @@ committed.
    * - ``drw.gds``
      - layout with the standard cells and SRAM macros merged
    * - ``drw.lef``
-     - abstract with the signal and supply pins, and obstructions from Metal1 to TopMetal1
+     - abstract with signal pins on Metal3 (west and east) and Metal2 (north), ``VDD`` and ``VSS`` on the TopMetal1
+       stripes, and obstructions over the whole block on Metal1 to Metal5
    * - ``drw.v``
-     - final netlist with the scan chains, without filler, decap and antenna cells
+     - final netlist with scan and antenna diodes, without fill cells
    * - ``drw_slow.lib``, ``drw_fast.lib``
-     - timing models at slow (1.08 V, 125 C) and fast (1.32 V, -40 C), each written with only its corner loaded. Their
-       arcs count from the ``clk`` and ``apb_pclk`` pins, so they include the block's insertion delay.
+     - timing models at slow (1.08 V, 125 C) and fast (1.32 V, -40 C), each written in a session with only its corner
+       loaded
    * - ``drw_slow.spef``, ``drw_fast.spef``
-     - parasitics of the block at the slow and the fast corner
-   * - ``drw_func.sdc``, ``drw_shift.sdc``
-     - the block's constraints in functional and shift mode, standing alone, with the mean clock arrival written as a
-       number
+     - parasitics at the maximum RC (slow) and the minimum RC (fast)
+   * - ``drw_func_slow.sdc``, ``drw_func_fast.sdc``, ``drw_shift_slow.sdc``, ``drw_shift_fast.sdc``
+     - the block's constraints by mode and corner, which read without any helper
 
-Clocks
-------
+The abstract shows TopMetal1 as it is drawn. It holds nothing but the supply stripes, so it has no obstruction of its
+own. Keep the SoC's wires over the block on TopMetal2, which the block leaves empty.
+
+The parasitics are extracted with the flow's rules and every capacitance is scaled by 1.12 at slow and 0.88 at fast,
+which are the RC corners at which the block is signed off.
 
 Drive ``clk`` at its pin at the southwest corner, where the block's tree starts. ``apb_pclk`` enters on the north edge
 and may have any phase against ``clk``. In functional mode ``clk`` runs at 137.5 MHz (7.2727 ns) and ``apb_pclk`` at
@@ -279,6 +282,73 @@ A core reset alone abandons the picture in progress, keeps the APB registers, an
 a commit. An APB reset alone clears the registers and lets the core finish its current picture with the values that it
 loaded. The edges at which each port changes, the power-up sequence, the minimum lengths and the software rule after a
 core reset are in *Bukoba-DRW interface*, section *Resets*.
+
+The block's own constraints put each port delay on the clock arrival at the register nearest the mean arrival of the
+block's registers. The hand-off constraints give that arrival as two numbers for each clock, the early and the late
+arrival with the 5% derates, and count every ``-max`` delay from the late one and every ``-min`` delay from the early
+one. ``make port-timing`` times the flat block with both forms and finds the port slacks equal within 0.4 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - corner
+     - ``clk`` mean
+     - early
+     - late
+     - ``apb_pclk`` mean
+     - early
+     - late
+   * - slow
+     - 2.1934 ns
+     - 2.0836 ns
+     - 2.3029 ns
+     - 0.7367 ns
+     - 0.6999 ns
+     - 0.7736 ns
+   * - fast
+     - 0.9852 ns
+     - 0.9360 ns
+     - 1.0345 ns
+     - 0.3226 ns
+     - 0.3064 ns
+     - 0.3387 ns
+
+These figures come from ``make run-views`` on the routed database of run 14 and stand in the header of each
+constraint file.
+
+Timing models
+-------------
+
+Each model has setup and hold arcs from every input to its clock, a clock-to-output arc for every output, and the
+block's clock latency as its clock tree paths. The models carry no derate, so your timer applies its own. The arcs
+assume the specified driver, so each input's arcs are taken with the slew that ``sg13g2_buf_4`` gives that input's
+own net, and your timer adds the driver's delay into the pin capacitance that the model states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - clock tree path
+     - slow
+     - fast
+   * - ``clk``, earliest and latest rise
+     - 1.9776 ns, 2.7026 ns
+     - 0.8802 ns, 1.3651 ns
+   * - ``apb_pclk``, earliest and latest rise
+     - 0.5996 ns, 0.6343 ns
+     - 0.2745 ns, 0.2977 ns
+
+``make port-timing`` compares every arc with the flat block at the same corner (run 14's database). The clock tree
+paths and all but four ports agree within 3.8 ps. Allow for these four when you close timing at the block's ports:
+
+* ``in_ready``: a model gives one clock-to-output for each edge, the latest. Its earliest arrival is 223 ps before the
+  model's at slow (2.893 ns) and 68 ps before it at fast (1.253 ns), because several registers drive it over paths of
+  different length. Check hold at the register that takes ``in_ready`` against these earliest arrivals.
+* ``scan_in[9]``, ``in_hdr[17]`` and ``in_hdr[18]``: setup is pessimistic and hold optimistic by up to 24 ps
+  (``scan_in[9]`` at slow) and 13 ps (``in_hdr[17]`` and ``in_hdr[18]``). These are long input nets, and the most
+  likely cause is that a model's single pin capacitance cannot show their resistance, so the driver's delay comes out
+  too long at the SoC.
 
 Power
 -----

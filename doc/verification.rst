@@ -51,8 +51,10 @@ Runs
 ~~~~
 
 Each generated picture gets its own random samples, bases, pitches and values in all twelve coefficient registers, so
-every change between pictures and every change from luma to chroma and back uses different sets. The reference cases
-are listed by name in ``CASE_NAMES``, so a new case in ``tests/cases`` needs a line there.
+every change between pictures and every change from luma to chroma and back uses different sets. Outside
+``test=pitches`` a generated pitch is at most 1,216 bytes for luma and 704 bytes for chroma. The reference cases are
+listed by name in ``CASE_NAMES``, and those with large pitches in ``PITCH_CASE_NAMES``, so a new case in
+``tests/cases`` needs a line in one of them.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +66,7 @@ are listed by name in ``CASE_NAMES``, so a new case in ``tests/cases`` needs a l
    * - ``+test=cases``
      - the reference cases in ``tests/cases`` (``frame_1x1``, ``frame_1x4``, ``frame_2x2``, ``frame_3x2``,
        ``frame_5x1``, ``top_3x2``, ``bottom_2x3``, ``wide_128x1``) through the block, with idle gaps in some of them.
-       Before that, at time 0, the bench's model is compared with every case's ``writes.hex``.
+       Before that, at time 0, the bench's model is compared with each of these cases' ``writes.hex``.
      - the *Filtering* section, R1
    * - ``+test=frames +seed=3``
      - the smallest picture first after reset, 1 x 40 and 1 x 128, 24 x 1, structure 3, addresses that wrap past
@@ -75,6 +77,13 @@ are listed by name in ``CASE_NAMES``, so a new case in ``tests/cases`` needs a l
      - 128 x 2 frame, so the banks carry a 2,048-sample row in all three planes, then a one-macroblock picture, then
        128 x 1 top field and another one-macroblock picture
      - R1, R2, R3
+   * - ``+test=pitches +seed=7``
+     - the reference cases ``pitch_frame_3x3``, ``pitch_top_2x3`` and ``pitch_bottom_4x2``, whose pitches are
+       0xC004 to 0xFFFC bytes and whose luma, Cb and Cr plane in turn crosses 2^32. Then a frame, a top field and a
+       bottom field with both pitches at 0xFFFC, nine pictures of one to four macroblocks with random pitches up to
+       0xFFFC, and a 128 x 1 top field with pitches of 0xC000 or more. In every generated picture the three planes lie
+       in a row that crosses 2^32 at a random point.
+     - frame-store layout, the writer's row bases and pitch multiples
    * - ``+test=stalls +seed=4``
      - ``wr_ready`` low for 1 to 16, 24, 48 and 150 cycles, each length started after every row of a block, then
        stalls started 0 to 52 cycles after a picture's last beat (flush blocks and drain), random stalls, and
@@ -84,7 +93,7 @@ are listed by name in ``CASE_NAMES``, so a new case in ``tests/cases`` needs a l
      - idle gaps of 1 to 14, 20 and 60 cycles before every row of a block, random gaps with random stalls, and gaps
        before a picture's first beat
      - arrival order with idle cycles
-   * - ``+test=core_reset +seed=6``, ``+seed=7``
+   * - ``+test=core_reset +seed=6``
      - ``rst_n`` alone between edges: in the middle of a block while the decoder sends the rest of the picture, in
        the first macroblock of a picture (so that row 0 of Y1 to Cr of macroblock 0, 0 comes after the reset and
        must be discarded), with the decoder moving to the next picture in the first cycle after the reset, in the
@@ -171,7 +180,41 @@ The bench's software commits a picture only after the previous picture has start
 reset that may have taken the commit away. After an APB reset it programs every register again.
 
 To see a check fail, run ``+test=cases +model_only`` on a copy of a case with one word of ``writes.hex`` changed,
-using ``+case_root``. The run ends with ``BENCH FAIL`` and names the word.
+using ``+case_root``. The run ends with ``BENCH FAIL`` and names the word. Sign-off does the same with its ``faults``
+check, which applies ``tests/faults/wrong_reference_word.patch`` (one bit of one reference word of ``frame_1x1``) and
+expects the bench to fail. The whole sign-off run of run 14 ran it, and the check passed: ``test=cases`` ended with
+``BENCH FAIL`` at luma line 0, word 1 of ``frame_1x1``.
+
+LANES = 2
+~~~~~~~~~
+
+The package sets ``LANES`` to 4, and sign-off builds only that. ``make bench-lanes2`` runs the same bench at
+``LANES`` = 2. It copies ``rtl/drw_pkg.sv`` into ``build/scripts/lanes2`` with the value changed, builds the bench with
+Verilator and the kit's models of the clock gate and the SRAM (``-DFUNCTIONAL``), and runs every entry of
+``bench.plusargs`` in ``design.json`` from the project root with ``+period_ns=7.2727``. It fails when a run does not
+end with ``BENCH PASS``, when the workload prints no figures or another ``LANES``, or when ``block_cycles`` times
+``lanes`` is above 32. The build takes about 20 s and the twelve runs about 4 s. ``tb/bench_lanes.sh`` does the work,
+and takes another value of ``LANES`` as its first argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ``LANES``
+     - ``block_cycles``
+     - lane cycles per block
+     - source
+   * - 2
+     - 16.0
+     - 32.0
+     - ``make bench-lanes2``, every run ``BENCH PASS``
+
+``make bench-lanes2-case`` runs it twice on bad inputs and passes only when both fail. The first applies
+``tests/cases/lanes2_swapped_passes.patch``, which swaps the two passes of a row in the vertical filter. That code
+exists only at ``LANES`` = 2, so the bench at ``LANES`` = 4 cannot see it. Every run fails, and the workload prints no
+figure. The second sets a limit of 31 lane cycles per block, which the figure of 32.0 must fail.
+
+At ``LANES`` = 2 only this bench is run. Synthesis, the flow, coverage, mutants and gate-level runs are not.
 
 Not covered
 ~~~~~~~~~~~
@@ -181,22 +224,69 @@ Not covered
   two edges may be missed by the synchronizer. The two resets are never asserted together.
 * Random core resets are kept out of the time between a picture's first beat being offered and taken. Only the sweep
   in ``test=core_reset`` resets the core there.
-* ``LANES`` = 2 is not run, because the package sets 4.
+* ``LANES`` = 2 is run only with ``make bench-lanes2``, on the RTL.
 * Beats out of the legal order, and the exact ``in_ready`` pattern while beats are discarded, beyond the two limits
   above.
 * Whether the block uses the queue's allowance in full. Only the limits of the write-port rule are checked.
 * Unknown values. Verilator has two states, so the four-state check is a separate simulation.
 
+Closed gaps
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - gap
+     - closed by
+     - shown by
+   * - No run used a pitch above 1,216 bytes, so the upper bits of the writer's pitch multiples (three times each
+       pitch, and the lower luma half's first offset) were never used. With three times each pitch cut to 10 bits,
+       every run still passed.
+     - ``test=pitches``
+     - the fault run below
+
+The fault was run once and is not kept as a case. The registers with three times each pitch (``luma_triple_q`` and
+``chroma_triple_q``) were cut from 16 to 10 bits in ``rtl/drw_writer.sv`` for one run of ``signoff run
+signoff/drw.toml --only design,bench``, and the file was then restored. ``test=pitches`` failed on its first picture,
+the case ``pitch_frame_3x3``, and the other eleven runs passed:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 16 s
+           pass run/test=wide,seed=12: BENCH PASS
+           fail run/test=pitches,seed=7: BENCH FAIL, after: ERROR 1513.847 ns, cycle 208: picture 1: request 6f9bab9b at fff31008, an address outside the picture
+           pass run/test=stalls,seed=4: BENCH PASS
+
+The lower half's first offset (``lower_start_q``) cut from 17 to 12 bits was run in the same way on a copy of the RTL,
+in a bench built with sign-off's Verilator options. ``test=pitches`` failed, and ``test=cases``, ``frames``, ``wide``,
+``stalls``, ``workload``, ``random`` and ``random_resets`` passed. The other four runs were not tried. Over the pictures
+of ``test=pitches``, every bit of both registers with three times a pitch is 0 in some picture and 1 in another.
+
+The bench may have twelve runs at most, so ``test=core_reset`` now runs with seed 6 alone and seed 7 went to
+``test=pitches``. The sign-off run below gives the same coverage and mutant figures as with both seeds, and seed 6
+catches mutant 103 as seed 7 did.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-With the runs above, the mutant check of sign-off (``signoff run signoff/drw.toml --only coverage,mutants``) catches
-29 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control logic. It proves two more equivalent and
-sets one aside by its own rule. A former survivor is now caught by the cases added to the core reset run. These cases
-were written after reading the RTL around the survivor, and like the rest of the bench they drive and check only the
-ports. The other three change registers whose value never reaches a port, so no test at the ports can catch them.
-They were also run in ``test=core_reset`` and ``test=random_resets`` with the twelve seeds 20 to 31, starting from all
-ones, and every run passed.
+With the runs above, ``signoff run signoff/drw.toml --only lock,design,bench,coverage,mutants`` reaches 99.2% of the
+RTL's lines (521 of 525) and 97.3% of its branches (217 of 223). Its mutant check catches 28 of the 30 mutants drawn
+over all modules and 18 of the 20 drawn in control logic. It proves three more equivalent, all in the draw over all
+modules (24, 30 and 31), and sets one aside in each draw by its own rule (10 and 106). The survivors are 23 and 25 in
+the draw over all modules and 108 and 109 in control logic. Before the rework of the writer's address the same check
+caught 29 of 30 and 18 of 20. The difference is mutant 25, which the frozen RTL exposed and the reworked writer cannot,
+as the table explains.
+
+A former survivor, mutant 103, is caught by the cases added to the core reset run. These cases were written after
+reading the RTL around the survivor, and like the rest of the bench they drive and check only the ports. Survivors 23,
+108 and 109 change registers whose value never reaches a port, and survivor 25 inverts a bit that the writer only
+compares with itself, so no test at the ports can catch them. Survivors 23, 108 and 109 were also run in
+``test=core_reset`` and ``test=random_resets`` with the twelve seeds 20 to 31, starting from all ones. Survivor 25 was
+run in every bench run as they stood before ``test=pitches`` was added, and in ``test=random``, ``test=random_resets``,
+``test=stalls``, ``test=frames``, ``test=gaps`` and ``test=core_reset`` with seeds 20 and up, starting from all ones and
+from random values. With the bit inverted at the register's input, it also passed ``test=pitches`` with seeds 7 and 20
+to 23. Every one of these runs passed.
 
 .. list-table::
    :header-rows: 1
@@ -204,12 +294,20 @@ ones, and every run passed.
 
    * - mutant
      - verdict
-   * - 102, ``drw_in_stage.sv`` line 46: the block number test of a picture's first beat stuck at 1
+   * - 103, ``drw_in_stage.sv`` line 46: the block number test of a picture's first beat stuck at 1
      - Caught by ``test=core_reset``. After a reset in the first macroblock, the block holds row 0 of Y1 for a
        configuration transfer instead of discarding it.
    * - 10, ``drw_cfg_sync.sv`` line 49: the core's configuration copy is never reset
      - Set aside by sign-off. It is not visible either. After a core reset the tracker stays idle until a transfer has
        loaded the copy again, and nothing reads the copy before that, so every picture runs with freshly loaded values.
+   * - 106, ``drw_writer.sv`` line 227: the request term of ``first_load`` stuck at 1 in slot 2
+     - Set aside by sign-off. It is not visible either. The slot's row base register then takes the plane's base in
+       every cycle before the slot's first request, and that request loads the same value.
+   * - 24, ``drw_vfilt.sv`` line 313: ``third_pass_q`` stuck at 0
+     - Proved equivalent by sign-off.
+   * - 30, ``drw_tracker.sv`` line 114: bit 3 of ``mb_row_above`` stuck at 1
+     - Proved equivalent by sign-off. The bit reaches only the upper bits of the prior block row, which the writer no
+       longer reads. The frozen RTL exposed it.
    * - 31, ``drw_tracker.sv`` line 274: ``flush_step_q`` is never reset
      - Proved equivalent by sign-off.
    * - 23, ``drw_filter_lane.sv`` line 46: ``product_valid_q`` of horizontal lane 0 is never reset
@@ -217,13 +315,18 @@ ones, and every run passed.
        the enable of the lane's result register. The stray load after a reset leaves a value that the next row with
        a valid lane 0 overwrites, and the left-edge blocks that follow a reset have lane 0 invalid, so the vertical
        filter and the writer ignore it.
-   * - 105, ``drw_tracker.sv`` line 274: ``token_valid_q`` is never reset
+   * - 25, ``drw_vfilt.sv`` line 283: bit 0 of ``first_prior_row_q`` inverted
+     - Not visible. For chroma the bit is the lowest bit of the prior macroblock row, and the writer only compares it
+       with the same bit of the slot's previous request, which is inverted as well. A slot's first request in a
+       picture moves the slot to its first row whatever the bit is. For luma the bit is the block's half, which the
+       writer takes from the slot instead.
+   * - 108, ``drw_tracker.sv`` line 274: ``token_valid_q`` is never reset
      - Not visible. Rows with the reset token (row 0 of Y0 in block column 0) are dispatched every cycle until the
        next picture's first beat. They read bank word 0, write row 0 of the edge-column store and shift the vertical
        fill buffer, and the picture's own Y0 rows overwrite each of these before it is used. None of them is a row 7,
        so no block reaches the vertical lanes. The tracker's counters step on the input stage's registered take, not
        on this flop, so the picture's count is not disturbed.
-   * - 106, ``drw_vfilt.sv`` line 264: ``second_valid_q`` is never reset
+   * - 109, ``drw_vfilt.sv`` line 264: ``second_valid_q`` is never reset
      - Not visible. One stray output row reaches the writer after a reset with lane 0 invalid, so it makes no request
        and only shifts one writer slot. The first block of every group in the next picture is a left-edge block,
        which refills its slot with five output rows before any request reads it.
@@ -238,8 +341,9 @@ at the ``apb_pclk`` edge right after the acknowledge rises, and a phase at which
 Own sign-off scripts
 --------------------
 
-Sign-off does not trace scan chains, does not simulate with unknown values and does not hold the clock tree to the
-specification's insertion and skew caps, so three scripts in ``scripts/`` cover these. You run them with make through
+Sign-off does not trace scan chains, does not simulate with unknown values, does not hold the clock tree to the
+specification's insertion and skew caps and does not judge the hand-off abstract's pin edges or the timing models
+against the layout, so five scripts in ``scripts/`` cover these. You run them with make through
 ``scripts/checks.mk``, each on a database or netlist that you name, and each prints its progress and ends with a line
 that says pass or FAIL. Every check has a second target that runs it on a bad input from ``tests/cases`` and passes
 only when the check refuses that input for the expected reason.
@@ -252,51 +356,150 @@ only when the check refuses that input for the expected reason.
      - input (default)
      - bad input (target)
    * - ``scan-sim``
-     - ``SCAN_DB`` (``3_place.odb``), written out with ``write_verilog``, or a netlist as ``SCAN_NETLIST``
-     - ``scan_bad_chains.py`` shortens chain 3 and breaks chain 5 in a copy of the netlist (``scan-sim-case``)
+     - ``SCAN_DB`` (``3_place.odb``), written out with ``write_verilog``, or a netlist as ``SCAN_NETLIST``, and the
+       netlist without scan as ``SCAN_REFERENCE`` (``1_2_yosys.v``)
+     - ``scan_bad_chains.py`` shortens chain 3 and breaks chain 5 in a copy of the netlist (``scan-sim-case``).
+       ``scan_capture_bad_gate.py`` turns one gate into its complement (``scan-capture-case``).
    * - ``xcheck``
      - the RTL of ``design.json`` and the case ``XCHECK_CASE`` (``frame_1x1``)
      - ``xcheck_missing_reset.patch`` removes the reset of ``wr_valid`` in a copy of ``drw_writer.sv``
-       (``xcheck-case``)
+       (``xcheck-case``). ``xcheck_input_on_apb_reset.patch`` resets the input stage's port register from the APB
+       reset in a copy of ``drw.sv`` (``xcheck-reset-case``).
    * - ``clock-check``
      - ``CLOCK_DB`` (``4_cts.odb``), with ``CLOCK_SPEF`` if you have one
      - the limits in ``clock_tight_limits.mk``, and ``3_place.odb``, which has no tree (``clock-check-case``)
+   * - ``lef-check``
+     - the views in ``CHECKS_VIEWS`` (``build/views``): ``drw.lef`` against ``drw.gds`` and ``drw.v``
+     - ``lef_moved_pin.py`` moves ``wr_valid`` to the west edge and obstructs TopMetal2 in a copy of the abstract
+       (``lef-check-case``)
+   * - ``port-timing``
+     - the views in ``CHECKS_VIEWS``: both models, ``drw.v`` with ``drw_slow.spef`` and ``drw_fast.spef``, and the four
+       constraint files
+     - ``port_timing_bad_views.py`` lowers the setup arc of ``in_valid`` by 100 ps in a copy of the slow model and
+       moves the late ``clk`` arrival 100 ps later in a copy of ``drw_func_slow.sdc`` (``port-timing-case``)
 
 The default databases are those of the flow under ``build/flow/results/ihp-sg13g2/drw/base``. Work files go to
-``build/scripts``.
+``build/scripts``. ``make test`` runs the scan targets on ``3_3_place_gp.odb``. ``make signoff`` runs ``scan-sim``
+on the final database, and ``lef-check`` and ``port-timing`` with their bad inputs on the views that it writes, since
+CI builds no routed database.
 
-Scan shift simulation
-~~~~~~~~~~~~~~~~~~~~~
+Scan shift and capture simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The chains are found in the netlist itself. ``scripts/scan_chains.py`` follows each ``scan_in[n]`` through buffers and
 inverters to the ``SCD`` pin of one scan flop, from its ``Q`` to the next, and so on until it reaches ``scan_out[n]``. It
 traces the clock pin of every flop back to its port to find the chain's domain. It fails when a chain does not reach
 its scan output, mixes domains or ends on a synchronizer's first stage, when a scan flop is on no chain, when a scan
 output has more than one driver, when the chains are not eleven on ``clk`` followed by one on ``apb_pclk``, or when a
-chain is shorter than 95% of the longest.
+chain is shorter than 95% of the longest. It also records the inversions between ``scan_in[n]`` and each flop.
 
-``scripts/scan_tb.sv`` then shifts the netlist in Verilator with ``test_mode`` and ``scan_en`` at 1 and both clocks at
-40 ns, each chain on its own clock. Every chain gets its own random pattern, 64 bits longer than the longest chain, and
-each ``scan_out[n]`` must repeat its ``scan_in[n]`` exactly the chain's length later. When it does not, the bench
-reports the delay that does fit, if any. The cells are modelled from the kit's typical Liberty with Yosys at run time.
-The clock gate, whose Liberty gives no function, and the SRAM macro are modelled in ``scripts/scan_cells.v``. The
-build takes about 35 s and the shift a fraction of a second.
+``scripts/scan_tb.sv`` then runs the netlist in Verilator in cycles of 40 ns with ``test_mode`` at 1, as in shift
+mode. The inputs change while both clocks are low, ``clk`` rises 10 ns into the cycle and ``apb_pclk`` 10 ns after it,
+so each chain shifts on its own clock. The cells are modelled from the kit's typical Liberty with Yosys at run time.
+The clock gate, whose Liberty gives no function, and the SRAM macro are modelled in ``scripts/scan_cells.v``.
+
+The shift test comes first. With ``scan_en`` at 1, every chain gets its own random pattern, 64 bits longer than the
+longest chain, and each ``scan_out[n]`` must repeat its ``scan_in[n]`` exactly the chain's length later. When it does
+not, the bench reports the delay that does fit, if any.
+
+The capture test follows, with 64 patterns (``make scan-sim SCAN_PATTERNS=N`` runs another number). For each
+pattern the bench chooses a random state for every flop and shifts it in, while the previous pattern's result shifts
+out. It then sets ``scan_en`` to 0 and random values on every functional input, and gives one cycle with one edge of
+each clock. Every flop must unload the value that the
+synthesized netlist (``1_2_yosys.v``), which has no scan, computes from the same state and inputs. Before the capture
+edge, every output of the two netlists except ``scan_out`` must also agree. Every eighth pattern holds ``rst_n`` low
+through the capture, and the pattern after it ``apb_presetn``, so the reset wiring of test mode is compared too.
+
+``scripts/scan_reference.py`` prepares the reference. It turns each flop of the synthesized netlist into one whose state
+the bench loads directly, numbered in chain order, and fails when a flop of either netlist has no counterpart of the
+same instance name in the other. Both netlists are built into one simulation.
+
+The SRAM read register is on no chain, so its state cannot be loaded. The model therefore stores nothing, and its
+``A_DOUT`` is a random word for each pattern, mixed with a key from the instance path. Each macro therefore gives the
+same word in both netlists, and a different word from the other macros. The macro inputs at the capture edge are
+compared between the netlists instead: ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_DLY`` and ``A_BIST_EN`` always, the address when the macro
+is enabled, and the data and mask on a write. No read after a write within the macro is modelled.
+
+These are the figures of ``make scan-sim`` on the final database of run 14. The placed database ``3_3_place_gp.odb``
+of the same run gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - result
+   * - chains
+     - 11 of 467 flops on ``clk``, 1 of 472 on ``apb_pclk``, every one shifts
+   * - flops compared in each of the 64 captures
+     - 5,609, none wrong
+   * - flops that changed in at least one capture
+     - 3,441 (61%)
+   * - SRAM capture edges compared
+     - 512, of which 121 enabled and 68 writes, none wrong
+   * - run time
+     - about 75 s, nearly all of it the Verilator build of both netlists
+
+``scan_capture_bad_gate.py`` takes the first flop from the 101st of chain 2 whose ``D`` pin is driven, through
+buffers of fanout one, by a gate that has a complement on the same inputs (``nand2`` and ``and2``, ``a21oi`` and
+``a21o``, and so on). It replaces that gate by its complement. ``scan-capture-case`` passes only when the capture fails
+at that flop and at no other. On the database of run 14 the gate is ``_31233_``, which feeds
+``u_cfg_sync.cfg[243]``, and the capture fails in the 56 patterns without a core reset.
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/xcheck_tb.sv`` runs the RTL in Icarus (``iverilog -g2012``) with the kit's model of ``sg13g2_slgcp_1`` and
-the SRAM's behavioural model (``-DFUNCTIONAL``). Every register starts unknown. Both resets are asserted from time 0
-with both clocks running and released between edges. The registers are then programmed over APB while the picture's
-first beat waits, the picture in ``XCHECK_CASE`` is sent, and ``STATUS`` is read before and after it. Each reset is
-then asserted alone while the block is idle, and ``STATUS`` is read after each, the second time in the first cycle
-after ``apb_presetn`` rises.
+the SRAM's behavioural model (``-DFUNCTIONAL``). Every register starts unknown. The run takes under a second and
+consists of these steps.
 
-From the second edge of its own clock after its reset pin falls, which is where *Bukoba-DRW interface* makes the ports
-low, each of ``in_ready``, ``wr_valid``, ``apb_pready``, ``apb_pslverr`` and ``scan_out`` must be 0 or 1 at 0.1 ns
-after every edge. ``wr_addr`` and ``wr_data`` must be known whenever ``wr_valid`` is high, and ``apb_prdata`` whenever
-a read completes. Each request must be one of the case's writes, and all of them must arrive within 20 us. The run
-takes under a second.
+#. Both resets are asserted from time 0 with both clocks running and released between edges. The registers are
+   programmed over APB while the picture's first beat waits, the picture in ``XCHECK_CASE`` is sent, and ``STATUS`` is
+   read after it.
+#. Each reset is asserted alone while the block is idle. Every register is read after the core reset and after the
+   APB reset, the first access starting in the first cycle after ``apb_presetn`` rises.
+#. ``rst_n`` is asserted alone in mid-picture, once when half of the beats have been taken and once when half of the
+   requests have gone out. ``STATUS`` is read four ``apb_pclk`` cycles after ``rst_n`` falls. In the first cycle after
+   ``rst_n`` rises, a beat is offered (the rest of the picture, or in the second case the next picture's first beat)
+   and ``wr_ready`` is low for three cycles. Software then commits again, and the picture is sent again.
+#. ``apb_presetn`` is asserted alone when half of the beats have been taken, and an access to ``PIC_SIZE`` starts in
+   the first cycle after it rises. Every register is read after the picture. The next picture's first beat is then
+   offered for 200 ``clk`` cycles without a commit before software programs and commits it.
+
+From the second edge of its own clock after its reset pin falls, each of ``in_ready``, ``wr_valid``, ``apb_pready``,
+``apb_pslverr`` and ``scan_out`` must be 0 or 1 at 0.1 ns after every edge. ``wr_addr`` and ``wr_data`` must be known
+whenever ``wr_valid`` is high, and ``apb_prdata`` whenever a read completes. Each request must be a word of the
+case's picture, written once in that picture, and a picture that is not abandoned must write all of its words within
+20 us. The check also holds each reset alone to what *Bukoba-DRW interface*, section *Resets*, says it does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - core reset alone
+     - APB reset alone
+   * - ports of the domain
+     - ``in_ready`` and ``wr_valid`` are 0 from the second ``clk`` edge after ``rst_n`` falls to the second edge after
+       it rises. ``wr_addr`` and ``wr_data`` are 0 from the third edge after it falls to the same edge.
+     - ``apb_pready`` and ``apb_pslverr`` are 0 from the second ``apb_pclk`` edge after ``apb_presetn`` falls to the
+       second edge after it rises. ``apb_prdata`` is 0 from the third edge after it falls to the same edge.
+   * - state
+     - The beats of the abandoned picture are discarded without a request, and the picture sent again after a new
+       commit writes every word once.
+     - Every register reads 0, and ``STATUS`` shows ``COMMIT`` and ``LOADS`` at 0. The access that starts in the first
+       cycle after the reset completes, and in mid-picture it reads ``PIC_SIZE`` as 0.
+   * - the other domain
+     - ``STATUS.CORE_READY`` reads 0 in the reset. Every register keeps its programmed value.
+     - The core finishes the current picture and writes every word of it. The next picture waits for a commit.
+
+In every register check, ``STATUS`` must also show ``CORE_READY`` at 1 and ``COMMIT`` at 0. On the RTL of this
+checkout, ``make xcheck`` checks 2,440 ``clk`` and 886 ``apb_pclk`` edges, and every check passes.
+
+``xcheck_missing_reset.patch`` gives an unknown ``wr_valid`` from the first edges on, so ``xcheck-case`` expects that
+report. ``xcheck_input_on_apb_reset.patch`` leaves ``in_ready`` high for one edge into a core reset that meets a
+picture, which neither an idle reset nor the start of the run shows, so ``xcheck-reset-case`` expects that report in
+the first mid-picture core reset.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,10 +535,135 @@ the write port. The check also fails when ``clk`` reaches a pin that is neither 
 clock pin is not on the tree. Antenna diodes on clock nets are counted and printed, and count neither as foreign pins
 nor towards the fanout.
 
+Abstract check
+~~~~~~~~~~~~~~
+
+``scripts/lef_check.py`` reads the abstract, and the GDS with KLayout's Python module (``$PYTHON_EXE``). It takes the
+drawing layers from the platform's stream map (``sg13g2.map``) and the ports from the netlist. It fails unless:
+
+* the macro's size equals the layout's extent, and the signal pins are exactly the netlist's ports with their
+  directions;
+* every signal pin is one rectangle on its edge of *Bukoba-DRW floorplan* (block input and ``rst_n`` west on Metal3,
+  write port east on Metal3, APB, ``test_mode`` and scan north on Metal2), and ``clk`` sits on the west edge within
+  20 um of the south edge;
+* every signal pin is drawn in the GDS on its layer;
+* ``VDD`` is a power pin and ``VSS`` a ground pin, each with all its shapes on TopMetal1;
+* neither the abstract nor the layout has anything on TopMetal2 or TopVia2;
+* each metal layer that the layout uses is covered by its obstructions and pins, and a layer that it leaves empty has
+  no obstruction.
+
+It takes about 2 s.
+
+Port timing of the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/port_timing.py`` times each timing model against the flat block at the model's corner, in plain OpenSTA
+(``sta``) with four threads. The flat block is ``drw.v`` with that corner's SPEF and the SRAMs by their Liberty. The
+model sits alone under a wrapper with the block's ports. Both get the same setting (``scripts/port_timing.tcl``): the
+clocks at their pins and propagated, ``test_mode`` at 0, ``sg13g2_buf_4`` on every other input, the specified output
+loads, no derate and no uncertainty, and no hold check from the reset pins, as in the block's own constraints. Each
+port is then put at the edge of each clock in turn, and the script takes:
+
+* for each input, setup as the period less the worst slack and hold as the negated worst slack;
+* for each output, the latest and the earliest arrival;
+* for the flat block, the earliest and latest clock arrival at the registers of each clock, which the model gives as
+  its clock tree paths.
+
+Every arc that exists on one side only fails, and every pair more than 10 ps apart fails. 10 ps is a fifth of the
+specification's 50 ps hold uncertainty, which a model error would spend at the SoC without anyone seeing it.
+
+Before that, for each mode and corner, ``scripts/port_timing_sdc.tcl`` times the flat block once with the block's own
+constraints and once with the hand-off copy, and takes the worst setup and hold slack at every port. The hand-off copy
+must read in plain OpenSTA without a warning, and every slack must agree within 1 ps, since the copy rounds the
+arrivals to 0.1 ps.
+
+Every session writes a report that starts with its side and corner and ends with ``end``. A report that is missing,
+cut short or has a line that does not parse fails the test. Both corners take about 3.5 minutes.
+
+Results on the routed database of run 14, from ``make run-views`` and ``make port-timing``. The test compared 520
+arcs at each corner, and the hand-off constraints gave the port slacks of the block's own within 0.4 ps at slow and
+0.1 ps at fast.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - arc (ns)
+     - slow, flat
+     - slow, model
+     - fast, flat
+     - fast, model
+   * - ``clk`` clock tree, earliest
+     - 1.9776
+     - 1.9776
+     - 0.8802
+     - 0.8802
+   * - ``clk`` clock tree, latest
+     - 2.7026
+     - 2.7026
+     - 1.3651
+     - 1.3651
+   * - ``in_valid`` setup
+     - 0.8536
+     - 0.8536
+     - 0.1887
+     - 0.1888
+   * - ``in_valid`` hold
+     - 1.0814
+     - 1.0813
+     - 0.5584
+     - 0.5583
+   * - ``wr_valid`` latest arrival
+     - 3.7494
+     - 3.7493
+     - 1.5004
+     - 1.5003
+   * - ``wr_valid`` earliest arrival
+     - 3.6175
+     - 3.6175
+     - 1.4539
+     - 1.4538
+   * - ``in_ready`` earliest arrival (FAIL)
+     - 2.8932
+     - 3.1166
+     - 1.2532
+     - 1.3208
+   * - ``scan_in[9]`` hold (FAIL)
+     - 1.6055
+     - 1.5813
+     - 0.7729
+     - 0.7563
+   * - ``in_hdr[18]`` hold (FAIL at slow)
+     - 1.2274
+     - 1.2146
+     - 0.6229
+     - 0.6147
+
+Apart from these three ports and ``in_hdr[17]``, which behaves like ``in_hdr[18]``, every arc agrees within 3.8 ps.
+
+The test therefore fails at both corners, and the failure is listed in ``signoff/pending``. A model gives each output
+a single clock-to-output, the latest, while several registers reach ``in_ready`` over paths of different length. The
+three long input nets most likely fail because a model states one pin capacitance, so the driver in front of it sees
+the whole net's capacitance without the resistance that shields part of it in the flat block. This was not traced
+further. A first version of the views gave each input an ideal edge, and ``scan_in[9]`` then came out 59 ps
+optimistic in setup at slow. The views now give each input the slew that its specified driver gives it, which leaves
+the 24 ps in the table.
+
 Not covered by these scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Capture through the scan chains and any fault coverage. Only shifting is simulated, with zero delays.
+* Fault coverage of the scan patterns. The capture test compares 64 random patterns against the synthesized netlist,
+  and 39% of the flops never change in them. Which enables hold them has not been analysed.
+* Capture in any other order than one ``clk`` edge followed by one ``apb_pclk`` edge, capture with ``test_mode`` at 0,
+  and any delay. Both netlists are simulated with zero delays and the same cell models, so a fault in a model is not
+  seen.
+* The SRAM contents. Logic that only SRAM outputs reach is tested with the model's words, not with stored data.
+* The four-state check on a netlist. It runs on the RTL with one small picture, and its APB reset in mid-picture does
+  not meet a configuration transfer. The bench covers that case with two states.
 * The ``apb_pclk`` tree, whose insertion and skew no target limits.
 * Insertion and skew at the fast corner, and early arrivals.
-* A reset in the middle of a picture in the four-state check. The bench covers it with two states.
+* The abstract's antenna figures and the pins' exact positions along their edges.
+* The models at the typical corner, which are not written, and the models' slews and pin capacitances, which the port
+  timing only uses through the specified driver and loads.
+* The shift mode in the port timing of the models, which are written from the functional constraints. The hand-off
+  constraints of both modes are compared with the block's own.

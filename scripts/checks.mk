@@ -6,11 +6,15 @@ CHECKS_WORK = $(CHECKS_ROOT)/build/scripts
 CHECKS_CASES = $(CHECKS_ROOT)/tests/cases
 CHECKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: scan-sim scan-sim-case xcheck xcheck-case clock-check clock-check-case
+.PHONY: scan-sim scan-sim-case xcheck xcheck-case clock-check clock-check-case lef-check lef-check-case
+.PHONY: port-timing port-timing-case
+.PHONY: scan-sim scan-sim-case scan-capture-case xcheck xcheck-case xcheck-reset-case clock-check clock-check-case
+.PHONY: bench-lanes2 bench-lanes2-case
 
-# Scan shift simulation: make scan-sim [SCAN_DB=...] or [SCAN_NETLIST=...]
+# Scan shift and capture simulation: make scan-sim [SCAN_DB=...] or [SCAN_NETLIST=...] [SCAN_REFERENCE=...]
 SCAN_DB ?= $(CHECKS_RESULTS)/3_place.odb
 SCAN_NETLIST ?= $(CHECKS_WORK)/scan/drw_scan.v
+SCAN_REFERENCE ?= $(CHECKS_RESULTS)/1_2_yosys.v
 WRITE_NETLIST = test -f $(SCAN_DB) || { echo "scan-sim: FAIL, there is no database $(SCAN_DB)"; exit 1; }; \
   NETLIST_DB=$(SCAN_DB) NETLIST=$(CHECKS_WORK)/scan/drw_scan.v \
   openroad -no_init -no_splash -exit -threads 4 $(CHECKS_ROOT)/scripts/write_netlist.tcl
@@ -18,22 +22,45 @@ WRITE_NETLIST = test -f $(SCAN_DB) || { echo "scan-sim: FAIL, there is no databa
 scan-sim:
 	@mkdir -p $(CHECKS_WORK)/scan
 	@if [ "$(SCAN_NETLIST)" = "$(CHECKS_WORK)/scan/drw_scan.v" ]; then $(WRITE_NETLIST) | grep '^write_netlist'; fi
-	$(CHECKS_ROOT)/scripts/scan_sim.sh $(SCAN_NETLIST) $(CHECKS_WORK)/scan/good
+	$(CHECKS_ROOT)/scripts/scan_sim.sh $(SCAN_NETLIST) $(SCAN_REFERENCE) $(CHECKS_WORK)/scan/good
 
 # A netlist with chain 3 shortened and chain 5 broken must fail on both
 SCAN_CASE = $(CHECKS_CASES)/scan_bad_chains.py
 scan-sim-case:
 	@mkdir -p $(CHECKS_WORK)/scan
 	@if [ "$(SCAN_NETLIST)" = "$(CHECKS_WORK)/scan/drw_scan.v" ]; then $(WRITE_NETLIST) | grep '^write_netlist'; fi
-	@$(CHECKS_ROOT)/scripts/scan_sim.sh $(SCAN_NETLIST) $(CHECKS_WORK)/scan/case --chains-only > /dev/null
+	@$(CHECKS_ROOT)/scripts/scan_sim.sh $(SCAN_NETLIST) $(SCAN_REFERENCE) $(CHECKS_WORK)/scan/case --chains-only \
+	  > /dev/null
 	@echo "scan-sim-case: expecting the check to refuse the netlist from $(SCAN_CASE)"
 	@python3 $(SCAN_CASE) $(SCAN_NETLIST) $(CHECKS_WORK)/scan/case/chains.txt $(CHECKS_WORK)/scan/drw_scan_bad.v
-	@if $(CHECKS_ROOT)/scripts/scan_sim.sh $(CHECKS_WORK)/scan/drw_scan_bad.v $(CHECKS_WORK)/scan/bad \
+	@if $(CHECKS_ROOT)/scripts/scan_sim.sh $(CHECKS_WORK)/scan/drw_scan_bad.v $(SCAN_REFERENCE) $(CHECKS_WORK)/scan/bad \
 	  > $(CHECKS_WORK)/scan/bad.log 2>&1; then echo "scan-sim-case: FAIL, the bad netlist passed"; exit 1; fi
-	@grep 'FAIL' $(CHECKS_WORK)/scan/bad.log
+	@grep 'FAIL' $(CHECKS_WORK)/scan/bad.log | grep -v 'FAIL pattern'
 	@grep -q '^scan_chains: FAIL scan flops on no chain: 1,' $(CHECKS_WORK)/scan/bad.log
 	@grep -q '^scan_tb: FAIL chain 5' $(CHECKS_WORK)/scan/bad.log
 	@echo "scan-sim-case: pass, the shortened and the broken chain were both found"
+
+# A netlist with one gate turned into its complement must fail capture at the one flop that it feeds
+SCAN_CAPTURE_CASE = $(CHECKS_CASES)/scan_capture_bad_gate.py
+scan-capture-case:
+	@mkdir -p $(CHECKS_WORK)/scan
+	@if [ "$(SCAN_NETLIST)" = "$(CHECKS_WORK)/scan/drw_scan.v" ]; then $(WRITE_NETLIST) | grep '^write_netlist'; fi
+	@$(CHECKS_ROOT)/scripts/scan_sim.sh $(SCAN_NETLIST) $(SCAN_REFERENCE) $(CHECKS_WORK)/scan/gate_case --chains-only \
+	  > /dev/null
+	@echo "scan-capture-case: expecting the check to refuse the netlist from $(SCAN_CAPTURE_CASE)"
+	@python3 $(SCAN_CAPTURE_CASE) $(SCAN_NETLIST) $(CHECKS_WORK)/scan/gate_case/chains.txt \
+	  $(CHECKS_WORK)/scan/drw_scan_gate.v > $(CHECKS_WORK)/scan/gate_case.log
+	@cat $(CHECKS_WORK)/scan/gate_case.log
+	@if $(CHECKS_ROOT)/scripts/scan_sim.sh $(CHECKS_WORK)/scan/drw_scan_gate.v $(SCAN_REFERENCE) \
+	  $(CHECKS_WORK)/scan/gate > $(CHECKS_WORK)/scan/gate.log 2>&1; then \
+	  echo "scan-capture-case: FAIL, the bad netlist passed"; exit 1; fi
+	@grep 'FAIL' $(CHECKS_WORK)/scan/gate.log | head -4
+	@flop=$$(sed -n 's/.*feeds only \(.*\)$$/\1/p' $(CHECKS_WORK)/scan/gate_case.log); \
+	  [ -n "$$flop" ] && grep -q "^scan_tb: [0-9]* chains shifted" $(CHECKS_WORK)/scan/gate.log && \
+	  grep "^scan_tb: FAIL pattern" $(CHECKS_WORK)/scan/gate.log | grep -q -F "($$flop)" && \
+	  ! grep "^scan_tb: FAIL pattern" $(CHECKS_WORK)/scan/gate.log | grep -v -F "($$flop)" | grep -q . || \
+	  { echo "scan-capture-case: FAIL, the capture did not fail at $$flop alone"; exit 1; }
+	@echo "scan-capture-case: pass, the changed gate was found at the one flop that it feeds"
 
 # Four-state reset check of the RTL: make xcheck [XCHECK_CASE=...]
 XCHECK_CASE ?= $(CHECKS_CASES)/frame_1x1
@@ -50,6 +77,39 @@ xcheck-case:
 	@grep 'FAIL' $(CHECKS_WORK)/xcheck-bad.log
 	@grep -q '^xcheck: FAIL at .* wr_valid is x' $(CHECKS_WORK)/xcheck-bad.log
 	@echo "xcheck-case: pass, the unknown wr_valid was found"
+
+# The same run with in_ready cleared by the APB reset in place of the core reset must fail in mid-picture
+XCHECK_RESET_PATCH = $(CHECKS_CASES)/xcheck_input_on_apb_reset.patch
+xcheck-reset-case:
+	@mkdir -p $(CHECKS_WORK)
+	@echo "xcheck-reset-case: expecting the check to refuse the RTL patched with $(XCHECK_RESET_PATCH)"
+	@if $(CHECKS_ROOT)/scripts/xcheck.sh $(XCHECK_CASE) $(CHECKS_WORK)/xcheck/reset $(XCHECK_RESET_PATCH) \
+	  > $(CHECKS_WORK)/xcheck-reset.log 2>&1; then echo "xcheck-reset-case: FAIL, the patched RTL passed"; exit 1; fi
+	@grep 'FAIL' $(CHECKS_WORK)/xcheck-reset.log
+	@sed -n '/core reset in mid-picture, while the beats arrive/,/core reset in mid-picture, while the requests/p' \
+	  $(CHECKS_WORK)/xcheck-reset.log | grep -q '^xcheck: FAIL at .* in_ready is not low around a core reset'
+	@echo "xcheck-reset-case: pass, in_ready high in the mid-picture core reset was found"
+
+# Testbench at LANES = 2, every run of design.json and the throughput figure: make bench-lanes2
+bench-lanes2:
+	$(CHECKS_ROOT)/tb/bench_lanes.sh 2 $(CHECKS_WORK)/lanes2/good
+
+# The vertical filter with the two passes of a row swapped, which only LANES = 2 builds, must fail the runs,
+# and a limit of 31 lane cycles per block must fail the figure
+LANES_PATCH = $(CHECKS_CASES)/lanes2_swapped_passes.patch
+bench-lanes2-case:
+	@mkdir -p $(CHECKS_WORK)/lanes2
+	@echo "bench-lanes2-case: expecting the runs to refuse the RTL patched with $(LANES_PATCH)"
+	@if $(CHECKS_ROOT)/tb/bench_lanes.sh 2 $(CHECKS_WORK)/lanes2/swapped $(LANES_PATCH) \
+	  > $(CHECKS_WORK)/lanes2/swapped.log 2>&1; then echo "bench-lanes2-case: FAIL, the patched RTL passed"; exit 1; fi
+	@grep 'FAIL' $(CHECKS_WORK)/lanes2/swapped.log
+	@grep -q '^bench_lanes: test=cases: BENCH FAIL' $(CHECKS_WORK)/lanes2/swapped.log
+	@echo "bench-lanes2-case: expecting the figure to fail a limit of 31"
+	@if BENCH_LANE_CYCLES_LIMIT=31 $(CHECKS_ROOT)/tb/bench_lanes.sh 2 $(CHECKS_WORK)/lanes2/limit \
+	  > $(CHECKS_WORK)/lanes2/limit.log 2>&1; then echo "bench-lanes2-case: FAIL, the limit of 31 passed"; exit 1; fi
+	@grep 'FAIL' $(CHECKS_WORK)/lanes2/limit.log
+	@grep -q '^bench_lanes: FAIL, lane cycles per block 32.00 above 31' $(CHECKS_WORK)/lanes2/limit.log
+	@echo "bench-lanes2-case: pass, the swapped passes and the tight limit were both refused"
 
 # Clock insertion and skew at the slow corner: make clock-check [CLOCK_DB=...] [CLOCK_SPEF=...]
 CLOCK_DB ?= $(CHECKS_RESULTS)/4_cts.odb
@@ -97,3 +157,55 @@ clock-check-case:
 	  echo "clock-check-case: FAIL, the routed database passed without its SPEF"; exit 1; fi
 	@grep 'FAIL  the database is routed' $(CHECKS_WORK)/clock/no_spef.log
 	@echo "clock-check-case: pass, all three were refused"
+
+# Hand-off views under test: make lef-check or port-timing [CHECKS_VIEWS=...]
+CHECKS_VIEWS ?= $(CHECKS_ROOT)/build/views
+PYTHON_EXE ?= python3
+
+# Abstract against the floorplan's pin edges, the supply layers and the layout
+LEF_CHECK = $(PYTHON_EXE) $(CHECKS_ROOT)/scripts/lef_check.py --gds $(CHECKS_VIEWS)/drw.gds \
+  --netlist $(CHECKS_VIEWS)/drw.v --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+lef-check:
+	$(LEF_CHECK) --lef $(CHECKS_VIEWS)/drw.lef
+
+# An abstract with wr_valid on the west edge and TopMetal2 blocked must fail on both
+LEF_CASE = $(CHECKS_CASES)/lef_moved_pin.py
+lef-check-case:
+	@mkdir -p $(CHECKS_WORK)/lef
+	@echo "lef-check-case: expecting the check to refuse the abstract from $(LEF_CASE)"
+	@python3 $(LEF_CASE) $(CHECKS_VIEWS)/drw.lef $(CHECKS_WORK)/lef/drw_bad.lef
+	@if $(LEF_CHECK) --lef $(CHECKS_WORK)/lef/drw_bad.lef > $(CHECKS_WORK)/lef/bad.log 2>&1; then \
+	  echo "lef-check-case: FAIL, the bad abstract passed"; exit 1; fi
+	@grep 'FAIL' $(CHECKS_WORK)/lef/bad.log
+	@grep -q '^lef_check: FAIL  66 pins on the east edge on Metal3 (wr_valid)$$' $(CHECKS_WORK)/lef/bad.log
+	@grep -q '^lef_check: FAIL  no pin or obstruction on TopMetal2 or TopVia2$$' $(CHECKS_WORK)/lef/bad.log
+	@echo "lef-check-case: pass, the moved pin and the TopMetal2 obstruction were both found"
+
+# Port timing of each Liberty model against the flat block at its corner
+# 10 ps is a fifth of the specification's 50 ps hold uncertainty, which a model error would spend at the SoC.
+PORT_TOLERANCE_PS = 10
+PORT_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+PORT_SRAM = $(CHECKS_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
+PORT_LIBERTY = "slow=$(PORT_CELLS)_slow_1p08V_125C.lib $(PORT_SRAM)_slow_1p08V_125C.lib" \
+  "fast=$(PORT_CELLS)_fast_1p32V_m40C.lib $(PORT_SRAM)_fast_1p32V_m55C.lib"
+PORT_TIMING = python3 $(CHECKS_ROOT)/scripts/port_timing.py --views $(CHECKS_VIEWS) --root $(CHECKS_ROOT) \
+  --tolerance-ps $(PORT_TOLERANCE_PS) --liberty $(PORT_LIBERTY)
+port-timing:
+	$(PORT_TIMING) --work $(CHECKS_WORK)/port_timing
+
+# A slow model with the setup arc of in_valid lowered by 100 ps, and functional constraints with
+# the late clk arrival 100 ps later, must fail on that arc and on the port slacks
+PORT_CASE = $(CHECKS_CASES)/port_timing_bad_views.py
+PORT_CASE_WORK = $(CHECKS_WORK)/port_timing_case
+port-timing-case:
+	@mkdir -p $(PORT_CASE_WORK)
+	@echo "port-timing-case: expecting the test to refuse the views from $(PORT_CASE)"
+	@python3 $(PORT_CASE) $(CHECKS_VIEWS)/drw_slow.lib $(PORT_CASE_WORK)/drw_slow_bad.lib \
+	  $(CHECKS_VIEWS)/drw_func_slow.sdc $(PORT_CASE_WORK)/drw_func_slow_bad.sdc
+	@if $(PORT_TIMING) --work $(PORT_CASE_WORK) --corners slow --model slow=$(PORT_CASE_WORK)/drw_slow_bad.lib \
+	  --sdc func_slow=$(PORT_CASE_WORK)/drw_func_slow_bad.sdc > $(PORT_CASE_WORK).log 2>&1; then \
+	  echo "port-timing-case: FAIL, the bad views passed"; exit 1; fi
+	@grep 'FAIL' $(PORT_CASE_WORK).log
+	@grep -q '^port_timing: FAIL  slow input in_valid clk setup: .*, -100.0 ps apart$$' $(PORT_CASE_WORK).log
+	@grep -q '^port_timing: FAIL  slow func in_data\[0\] max slack: own constraints ' $(PORT_CASE_WORK).log
+	@echo "port-timing-case: pass, the changed arc and the moved clock arrival were both found"

@@ -1,4 +1,4 @@
-// Scan simulation models of the clock gate and the SRAM macro
+// Scan simulation models
 
 module sg13g2_slgcp_1 (
   output GCLK,
@@ -17,6 +17,11 @@ module sg13g2_slgcp_1 (
 
 endmodule
 
+// The macro's read register is on no chain, so its output is held at the
+// bench's word for the pattern, turned by a key from the instance name. The
+// word is then the same for one macro in both netlists and differs between
+// macros. Writes and reads are not modelled. The inputs at a capture edge go
+// to the bench, which compares them between the netlists.
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -37,14 +42,58 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input  [31:0] A_BIST_BM
 );
 
-  reg [31:0] memory [0:255];
-  reg [31:0] read_data;
+  logic [31:0] key = '0;
+  string       path = "";
+  string       full = "";
+  int          dots = 0;
+  bit          reference_side = 1'b0;
 
-  always @(posedge A_CLK) begin
-    if (A_MEN && A_WEN) memory[A_ADDR] <= (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
-    if (A_MEN && A_REN) read_data <= memory[A_ADDR];
+  // hash the path below the netlist's instance
+  initial begin
+    full = $sformatf("%m");
+    for (int i = 0; i < full.len(); i++) begin
+      if (dots >= 2) begin
+        key = key * 32'd31 + 32'(full[i]);
+        path = {path, full.substr(i, i)};
+      end
+      if (full[i] == ".") begin
+        dots++;
+        if (dots == 2) reference_side = full.substr(0, i) == "scan_tb.reference.";
+      end
+    end
   end
 
-  assign A_DOUT = read_data;
+  assign A_DOUT = scan_tb.memory_word ^ key;
+
+  // report the inputs at a capture edge
+  always @(posedge A_CLK) begin
+    if (!scan_tb.scan_en) begin
+      scan_tb.memory_access(reference_side, path, {A_DLY, A_BIST_EN, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM});
+    end
+  end
+
+endmodule
+
+// Flop of the reference netlist, whose state the bench loads directly
+module scan_reference_flop (
+  input  CLK,
+  input  D,
+  input  RESET_B,
+  input  LOAD,
+  input  VALUE,
+  output Q,
+  output STATE
+);
+
+  reg state;
+
+  always @(posedge CLK or negedge RESET_B or posedge LOAD) begin
+    if (LOAD) state <= VALUE;
+    else if (!RESET_B) state <= 1'b0;
+    else state <= D;
+  end
+
+  assign Q = state;
+  assign STATE = state;
 
 endmodule

@@ -104,8 +104,9 @@ def clock_domain(netlist, net):
 
 
 def follow(netlist, start, end_port):
-    """Flops from start to end_port, with the number of inversions on the way."""
+    """Flops from start to end_port, the inversions up to each flop, and the inversions on the way."""
     flops = []
+    parities = []
     inversions = 0
     net = start
     visited = set()
@@ -126,18 +127,19 @@ def follow(netlist, start, end_port):
                     if output:
                         frontier.append((output, parity ^ is_inverter(cell)))
         if found_end is not None and not found_flops:
-            return flops, inversions + found_end, "end"
+            return flops, parities, inversions + found_end, "end"
         if len(found_flops) != 1:
-            return flops, inversions, f"{len(found_flops)} scan inputs load {net}"
+            return flops, parities, inversions, f"{len(found_flops)} scan inputs load {net}"
         name, parity = found_flops[0]
         if name in visited:
-            return flops, inversions, f"loop at {name}"
+            return flops, parities, inversions, f"loop at {name}"
         visited.add(name)
         flops.append(name)
         inversions += parity
+        parities.append(inversions % 2)
         net = netlist.pins[name].get("Q")
         if net is None:
-            return flops, inversions, f"{name} has no Q"
+            return flops, parities, inversions, f"{name} has no Q"
 
 
 def main():
@@ -146,6 +148,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--plusargs", required=True)
     parser.add_argument("--chains", help="write each chain's flops in order to this file")
+    parser.add_argument("--parity", help="write the inversions from scan_in to each flop, one a line, to this file")
     args = parser.parse_args()
 
     pins, outputs = read_pins(args.models)
@@ -156,11 +159,13 @@ def main():
     # trace every chain from its scan input
     failures = []
     chains = []
+    parities = []
     for number in range(CHAINS):
-        flops, inversions, ending = follow(netlist, f"scan_in[{number}]", f"scan_out[{number}]")
+        flops, chain_parities, inversions, ending = follow(netlist, f"scan_in[{number}]", f"scan_out[{number}]")
         domains = sorted({clock_domain(netlist, netlist.pins[name]["CLK"]) for name in flops})
         domain = domains[0] if len(domains) == 1 else "+".join(domains) or "none"
         chains.append((number, flops, inversions % 2, domain))
+        parities.extend(chain_parities)
         print(f"scan_chains: chain {number}: {len(flops):5d} flops on {domain}, "
               f"{'inverting' if inversions % 2 else 'not inverting'}, {ending}")
         if ending != "end":
@@ -199,6 +204,9 @@ def main():
         with open(args.chains, "w") as handle:
             for number, flops, _, _ in chains:
                 handle.write(f"{number} {' '.join(flops)}\n")
+    if args.parity:
+        with open(args.parity, "w") as handle:
+            handle.write("".join(f"{parity}\n" for parity in parities))
 
     for failure in failures:
         print(f"scan_chains: FAIL {failure}")

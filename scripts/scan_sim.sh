@@ -1,10 +1,11 @@
 #!/bin/sh
-# Scan shift simulation of a netlist
+# Scan shift and capture simulation of a netlist
 
 set -e
-[ $# -ge 2 ] || { echo "usage: scan_sim.sh NETLIST WORK_FOLDER [--chains-only]"; exit 2; }
+[ $# -ge 3 ] || { echo "usage: scan_sim.sh NETLIST REFERENCE_NETLIST WORK_FOLDER [--chains-only]"; exit 2; }
 netlist=$(cd "$(dirname "$1")" && pwd)/$(basename "$1")
-work=$2
+reference=$(cd "$(dirname "$2")" && pwd)/$(basename "$2")
+work=$3
 scripts=$(dirname "$(realpath "$0")")
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 mkdir -p "$work"
@@ -19,18 +20,38 @@ mv cells_titled.v cells.v
 # Find the chains in the netlist
 status=0
 python3 "$scripts/scan_chains.py" "$netlist" --models cells.v "$scripts/scan_cells.v" \
-  --plusargs chains.args --chains chains.txt || status=1
-if [ "$3" = "--chains-only" ]; then
+  --plusargs chains.args --chains chains.txt --parity parity.txt || status=1
+if [ "$4" = "--chains-only" ]; then
   exit 0
 fi
 
-# Build and run the shift bench
-echo "scan_sim: building with Verilator"
-verilator --binary --timing -O1 -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-  --top-module scan_tb --Mdir obj cells.v "$scripts/scan_cells.v" "$netlist" "$scripts/scan_tb.sv" > verilator.log 2>&1 \
-  || { tail -20 verilator.log; echo "scan_sim: FAIL, Verilator could not build the netlist"; exit 1; }
-./obj/Vscan_tb $(cat chains.args) | grep '^scan_tb' | tee simulation.log
-grep -q '^scan_tb: pass' simulation.log || status=1
+# Number the reference's flops as on the chains
+[ -f "$reference" ] || { echo "scan_sim: FAIL, there is no reference netlist $reference"; exit 1; }
+python3 "$scripts/scan_reference.py" "$reference" chains.txt reference.v || status=1
+flops=$(wc -l < parity.txt)
+
+# Build the shift and capture bench. The C++ is compiled without
+# optimization, which saves 40 s of build for 4 s of run.
+echo "scan_sim: building both netlists with Verilator"
+verilator --binary --timing -O1 -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -GFLOPS="$flops" \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+  --top-module scan_tb --Mdir obj cells.v "$scripts/scan_cells.v" "$netlist" reference.v "$scripts/scan_tb.sv" \
+  > verilator.log 2>&1 \
+  || { tail -20 verilator.log; echo "scan_sim: FAIL, Verilator could not build the netlists"; exit 1; }
+
+# Run it, naming the flop of each wrong capture as the lines come
+./obj/Vscan_tb $(cat chains.args) +parity=parity.txt ${SCAN_PATTERNS:++patterns=$SCAN_PATTERNS} \
+  | grep --line-buffered '^scan_tb' \
+  | awk 'NR == FNR { for (i = 2; i <= NF; i++) name[$1, i - 2] = $i; next }
+      match($0, /chain [0-9]+ flop [0-9]+/) {
+        split(substr($0, RSTART, RLENGTH), field, " ")
+        $0 = $0 " (" name[field[2], field[4]] ")"
+      }
+      { print; fflush() }' chains.txt - \
+  | tee simulation.log
+if grep -q 'FAIL' simulation.log || ! grep -q '^scan_tb: pass, shift and capture$' simulation.log; then
+  status=1
+fi
 
 if [ $status -ne 0 ]; then
   echo "scan_sim: FAIL on $netlist"

@@ -74,6 +74,19 @@ reason = "every write request carries a whole 32-bit word of four samples, so th
 [power]
 workload = "test=workload"
 
+# hand-off views, committed as make views writes them
+[[rebuilt]]
+committed = "views/drw.lef"
+built = "build/views/drw.lef"
+
+[[rebuilt]]
+committed = "views/drw_*.lib"
+built = "build/views/drw_*.lib"
+
+[[rebuilt]]
+committed = "views/drw_*.sdc"
+built = "build/views/drw_*.sdc"
+
 # the bench must refuse a wrong reference word
 [[fault]]
 patch = "tests/faults/wrong_reference_word.patch"

@@ -10,15 +10,23 @@ direction and about 35,000 placed cells.
 
 The block is **not signed off**. Closed: the full RTL with its bench, coverage and mutants, the floorplan, scan and
 placement, the clock trunk, routing with no overflow, router violation or antenna violation, a GDS that passes DRC and
-LVS, the hand-off views, and a whole `signoff run` in both modes from a clean checkout. Open: setup on the writer's
-address stages, the clock insertion and skew caps, the clock-pin slew limit, and an ECO round that routes cleanly.
-Every open item is listed in `signoff/pending` or below.
+LVS, the hand-off views with an abstract that passes its own check, and a whole `signoff run` in both modes from a
+clean checkout. Open: setup on the writer's address stages, the clock insertion and skew caps, the clock-pin slew
+limit, an ECO round that routes cleanly, and four ports where the timing models stand more than 10 ps from the flat
+block. Every open item is listed in `signoff/pending` or below.
 
 ## Targets and results
 
-The RTL is frozen at commit `33457c1`. The figures of run 14 come from `make signoff` on a clean checkout of commit
-`8c85fba`, whose ECO script was brought to `f3553c8` before the ECO stage began. Its ECO round failed, so the routed
-database before it was judged and handed off.
+The RTL is frozen at commit `33457c1`. One change has been made since. The writer now forms each address from a row
+base per slot that advances by one macroblock row, instead of multiplying the line by the pitch for every request.
+The reason is run 14's setup miss of 1.974 ns on the writer's address stages, whose 188 registers spread over 1 mm and
+whose product nets went round the north banks. The write requests at the port are unchanged, and the specification's
+section *RTL freeze* gives the details. The change has been through the bench, coverage, mutants, synthesis and
+global placement, but not yet through the clock tree or routing, so the rows below still describe the frozen RTL.
+
+The figures of run 14 come from `make signoff` on a clean checkout of commit `8c85fba`, whose ECO script was brought
+to `f3553c8` before the ECO stage began. Its ECO round failed, so the routed database before it was judged and handed
+off.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -48,8 +56,24 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make test` | the test command that CI runs: the model's self test, the committed vectors against their generator, the bench, coverage and mutants through `signoff`, the flow through global placement with its gates, `signoff run --early`, the floorplan and scan check, the four-state check and the scan shift simulation, each check also on its bad input |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `final`, `eco`, `views` | the flow by stage; a stage reruns when the content of its inputs changes |
 | `make signoff` | rebuilds the block from a clean build to GDS, the ECO round and the views, and runs `signoff run` whole with the own scripts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make scan-sim`, `xcheck`, `clock-check` | the project's own sign-off scripts |
+| `make run-views VIEWS_SOURCE=FOLDER` | writes the hand-off views from the routed database in a results folder, without running the flow |
+| `make scan-sim`, `xcheck`, `clock-check`, `lef-check`, `port-timing` | the project's own sign-off scripts; each has a `-case` target that runs it on a bad input |
 | `python3 model/drw_model.py generate` | writes the vectors in `tests/cases` |
+
+## Hand-off views
+
+`views/` holds the small views: the abstract `drw.lef`, the timing models `drw_slow.lib` and `drw_fast.lib`, and the
+stand-alone constraints `drw_func_slow.sdc`, `drw_func_fast.sdc`, `drw_shift_slow.sdc` and `drw_shift_fast.sdc`. They
+were written from the routed database of run 14 before its ECO round
+(`build/flow/results/ihp-sg13g2/drw/base/6_final.odb`). Sign-off compares each of them with the copy that
+`make signoff` writes under `build/views/` (`[[rebuilt]]` in `signoff/drw.toml`), so you commit them again whenever
+the final database changes.
+
+The GDS, the netlist and the SPEF files are built, not committed. `make views` runs the flow through the ECO round and
+writes every view under `build/views/`. To write them from a database that you have already built, run for example
+`make run-views VIEWS_SOURCE=build/flow/results/ihp-sg13g2/drw/base`, which gives `drw.gds`, `drw.v`,
+`drw_slow.spef`, `drw_fast.spef` and the small views above. `VIEWS=FOLDER` sends them elsewhere. *Integrating
+Bukoba-DRW* describes each view.
 
 ## Documents
 
