@@ -199,9 +199,15 @@ The stall copies sample ``wr_ready`` together, so they are found by name. A regi
 data and the address, as the RTL stands) is left to the placer. Without the port part, the placer pulls the write port's
 registers towards the tracker in the west.
 
-Note that the writer's address registers are left free, and spread over 1 mm of the band with the pitch copy next to
-the configuration registers in the northwest. The line times pitch product then lands in the channel between the
-north banks, where its nets must go round a bank, and misses setup after routing (runs 13 and 14).
+Each channel then holds only the registers held at its banks' pins. ``flow/channels.tcl`` gives the global placer a
+hard blockage over each channel, and ``flow/fences.tcl`` replaces it with an exclusive fence whose members are those
+registers, so that the legalizer keeps every later cell out, repair and clock buffers too. No path then has to route
+round a bank to reach a cell in a channel. Run 14, without the fence, placed part of the writer's product logic in the
+north channel, where its nets detoured round bank 3.
+
+The writer is left where the placer puts it. Its address pipeline is a short add pipeline since the rework after run 14,
+and holding it beside the write port either overflowed the global route along the edge of its box or, with the
+other cells placed again around it, pulled a vertical lane apart (run 15).
 
 Power grid
 ----------
@@ -257,32 +263,41 @@ after it.
      - 0.8 ns
    * - taps
      - one buffer for each quadrant at the centre of its sinks, and below it one buffer for the quadrant's ungated
-       registers and one for each group of up to 8 clock gates
+       registers and one for each group of up to 8 clock gates; for each channel, a branch of three buffers from the
+       trunk's last station to the channel's mouth at the column gap
      - 0.5 ns
    * - leaves
-     - the tree builder below each register tap and each clock gate, in clusters of at most 8 sinks, the kit's fanout
-       limit
+     - the clock gates and the tree builder below each register tap and each clock gate, in clusters of at most 8
+       sinks, the kit's fanout limit
      - 1.0 ns
 
 Every clock net above the leaves is routed on Metal4 and Metal5 (``flow/routing.tcl``). A quadrant takes at most 7
-gate groups, so that no tap drives more than 8 loads.
+gate groups, so that no tap drives more than 8 loads. ``make clock-check`` reports each part against its budget.
+
+Before the tree is built, a clock gate whose registers lie in more than one channel fence, or in a fence and outside,
+is cloned once for each, and a part that still spans more than 400 um (``DRW_GATE_SPAN``) is cut across its longer side
+into at most four, each clone at the centre of its registers. The gates of the channel registers hang on the
+channel's mouth buffer. Only that buffer is fenced, since the legalizer did not place every clone that joined a
+fence, so the clones and the tree builder's buffers stand beside the channel.
 
 The bank clock pins are taken off the tree before the builder runs. After it, each gets a ``sg13g2_buf_8`` beside its
 pin, fed from the net that feeds the nearest leaf buffer of a register tap, so that the banks are leaves of the same
-tree as the capture flops. Left on the tree, they got a tree of their own that the builder balanced with delay
-buffers at the root.
+tree as the capture flops. A bank whose pins face a channel is fed from the channel's mouth instead, with its buffer in
+the column gap beside the channel. Left on the tree, the banks got a tree of their own that the builder balanced with
+delay buffers at the root.
 
-The builder legalizes a leaf buffer off the banks, which put the driver of some clusters in the channel between two
-banks on the far side of a bank, and it balances neither the trees under the clock gates against each other nor
-against the register taps. After it, ``flow/clock.tcl`` works in four steps:
+The builder balances neither the trees under the clock gates against each other nor against the register taps. After
+it, ``flow/clock.tcl`` works in three steps:
 
 #. It splits any tree net that has more than 8 loads.
-#. It moves every leaf buffer that lies more than 100 um from the centre of its sinks to that centre.
 #. It gives the far half of the sinks of any leaf whose clock pins see more than 0.15 ns at the slow corner a
    ``sg13g2_buf_8`` of their own, since sign-off holds clock pins to 150 ps at the typical corner.
 #. It times every leaf and puts a ``sg13g2_buf_1`` or ``sg13g2_buf_2`` in front of each leaf that arrives more than
    0.35 ns before the latest, one a round, until none is. Where a leaf's driver also feeds more of the tree, a
    ``sg13g2_buf_2`` goes in front of its flops alone.
+
+Run 14 also moved every leaf buffer to the centre of its sinks, which raised insertion and skew, and that step is
+dropped.
 
 These rounds time the wires as Metal4.
 
@@ -312,16 +327,17 @@ flops (``DRW_SCAN_CHAINS``), so their lengths follow the RTL's split between the
      - share of the longest
    * - 0 to 10
      - ``clk``
-     - 467
-     - 98.9%
+     - 472 or 473
+     - 99.8%
    * - 11
      - ``apb_pclk``
      - 472
-     - 100%
+     - 99.8%
 
 With nine ``clk`` chains the APB chain held 86.9% of the longest, so the RTL's scan ports were widened to eleven. The
 bank registers then added 251 ``clk`` flops (5,137 in all), which left the APB chain at 91.8% of ten core chains of 514,
-so the ports were widened again to twelve. The counts in the table are computed from the flop counts of that RTL.
+so the ports were widened again to twelve. The writer's rework added 57 ``clk`` flops (5,194 in all). The counts in the
+table are computed from the flop counts of that RTL.
 
 Checks
 ------

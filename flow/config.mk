@@ -91,6 +91,10 @@ export POST_GLOBAL_ROUTE_TCL = $(DRW_ROOT)/flow/supply.tcl
 export FILL_CELLS =
 export DRW_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_DETAIL_ROUTE_TCL = $(DRW_ROOT)/flow/fill.tcl
+# margins of the ECO round, which runs in the detailed route step, where the flow clears
+# SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN
+export DRW_ECO_SETUP_MARGIN = 0.0
+export DRW_ECO_HOLD_MARGIN = 0.03
 
 # Repair antennas on the detailed routes only
 # After the diodes of the global router's repair, its reroute spent over 15 minutes on one thread in

@@ -83,7 +83,7 @@ if {$misses > 0} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
   repair_design -verbose
-  repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -setup -hold -setup_margin $::env(DRW_ECO_SETUP_MARGIN) -hold_margin $::env(DRW_ECO_HOLD_MARGIN) -verbose
 
   # Legalize the new and resized cells only
   # The other cells are locked, so that their wires stay as routed.

@@ -8,7 +8,9 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/drw/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/drw/base
 
-FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+# The platform's steps run one at a time, also under make signoff's -j2, whose jobs would
+# otherwise start a step before the one it reads has written its database.
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) DRW_RTL=$(DRW_RTL) DRW_ROOT=$(DRW_ROOT)
 FLOW_STAGE = python3 $(DRW_ROOT)/flow/stage.py --root $(DRW_ROOT) --stamps $(FLOW_STAMPS)
 FLOW_SETTINGS = $(DRW_ROOT)/flow/config.mk
