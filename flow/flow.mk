@@ -22,7 +22,7 @@ FLOW_GATE = $(DRW_ROOT)/flow/gate.tcl
 flow_gate = echo "gate: $(1)" && $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_GATE) RUN_LOG_NAME_STEM=gate_$(1) GATE_STAGE=$(1) GATE_ODB=$(2) \
   GATE_LOG=$(FLOW_LOGS)/gate_$(1) && grep -q '^gate: $(1) passed' $(FLOW_LOGS)/gate_$(1).log
 
-.PHONY: synth floorplan gplace place cts early floorplan-check floorplan-check-case gate-case ci flow-report flow-image
+.PHONY: synth floorplan gplace place cts early floorplan-check floorplan-check-case gate-case ci flow-report flow-image unit-image
 .PHONY: run-floorplan grt route final eco run-eco views run-views signoff route-image
 
 # Stages: each builds only when the content of its inputs changed, and its gate always runs
@@ -149,11 +149,12 @@ signoff:
 	for item in $$failed; do grep -q "^$$item " $(DRW_ROOT)/signoff/pending || { echo "signoff: $$item failed and is not pending"; exit 1; }; done; \
 	echo "signoff: done on the $$stage database, failed:$${failed:- none}"
 
-# Layout picture of the routed design for the records
+# Layout picture of the routed design for the README, with the fill cells and the lower metals left out
 ROUTE_PICTURE = $(DRW_ROOT)/runs/drw_route.png
 route-image:
 	klayout -zz -r $(DRW_ROOT)/flow/snapshot.py -rd def_file=$(VIEWS_SOURCE)/6_final.def \
-	  -rd "lefs_list=$(FLOW_LEFS)" -rd image=$(ROUTE_PICTURE) -rd width=600
+	  -rd "lefs_list=$(FLOW_LEFS)" -rd image=$(ROUTE_PICTURE) -rd width=600 -rd oversampling=2 \
+	  -rd "hide=sg13g2_(fill|decap)_" -rd macros=RM_IHPSG13_ -rd "layers=Metal4 Metal5 TopMetal1"
 
 # Refresh the constraints that the floorplan reads, since synthesis only copies them
 run-floorplan:
@@ -211,3 +212,13 @@ flow-image: place
 	openroad -no_init -no_splash -exit $(FLOW_WORK)/write_def.tcl
 	klayout -zz -r $(DRW_ROOT)/flow/snapshot.py -rd def_file=$(FLOW_WORK)/drw_place.def \
 	  -rd "lefs_list=$(FLOW_LEFS)" -rd image=$(FLOW_PICTURE) -rd width=900
+
+# Placed cells coloured by unit, from any placed database: make unit-image UNIT_ODB=...
+UNIT_PICTURE = $(DRW_ROOT)/runs/drw_units.png
+UNIT_ODB ?= $(FLOW_RESULTS)/3_place.odb
+UNIT_WORK = $(DRW_ROOT)/build/pictures
+unit-image:
+	mkdir -p $(UNIT_WORK)
+	openroad -python -no_init -no_splash -exit $(DRW_ROOT)/flow/units.py --odb $(UNIT_ODB) --out $(UNIT_WORK)/drw_units.txt
+	klayout -zz -r $(DRW_ROOT)/flow/snapshot.py -rd cells=$(UNIT_WORK)/drw_units.txt \
+	  -rd image=$(UNIT_PICTURE) -rd width=900 -rd oversampling=2
