@@ -201,7 +201,7 @@ registers towards the tracker in the west.
 
 Each channel then holds only the registers held at its banks' pins. ``flow/channels.tcl`` gives the global placer a
 hard blockage over each channel, and ``flow/fences.tcl`` replaces it with an exclusive fence whose members are those
-registers, so that the legalizer keeps every later cell out, repair and clock buffers too. No path then has to route
+registers, so that the legalizer keeps every later cell out until the clock tree is built. No path then has to route
 round a bank to reach a cell in a channel. Run 14, without the fence, placed part of the writer's product logic in the
 north channel, where its nets detoured round bank 3.
 
@@ -277,13 +277,13 @@ gate groups, so that no tap drives more than 8 loads. ``make clock-check`` repor
 Before the tree is built, a clock gate whose registers lie in more than one channel fence, or in a fence and outside,
 is cloned once for each, and a part that still spans more than 400 um (``DRW_GATE_SPAN``) is cut across its longer side
 into at most four, each clone at the centre of its registers. The gates of the channel registers hang on the
-channel's mouth buffer. Only that buffer is fenced, since the legalizer did not place every clone that joined a
-fence, so the clones and the tree builder's buffers stand beside the channel.
+channel's mouth buffer. The fences are then removed, so that the clones and the tree builder's buffers for the
+channel registers stand in the channel. With the fences kept, the legalizer put those buffers on the far side of a
+bank, and the luma capture registers came 2.858 ns after the pin (run 16).
 
 The bank clock pins are taken off the tree before the builder runs. After it, each gets a ``sg13g2_buf_8`` beside its
 pin, fed from the net that feeds the nearest leaf buffer of a register tap, so that the banks are leaves of the same
-tree as the capture flops. A bank whose pins face a channel is fed from the channel's mouth instead, with its buffer in
-the column gap beside the channel. Left on the tree, the banks got a tree of their own that the builder balanced with
+tree as the capture flops. A bank whose pins face a channel is fed from the channel's mouth instead. Left on the tree, the banks got a tree of their own that the builder balanced with
 delay buffers at the root.
 
 The builder balances neither the trees under the clock gates against each other nor against the register taps. After

@@ -49,19 +49,15 @@ foreach {bank pin} $::drw_bank_clocks {
   set input [[$best findITerm A] getNet]
 
   # Feed a bank whose pins face a channel from the channel's mouth, like its registers
-  # Its buffer stands in the column gap beside the channel, since the channel is fenced for
-  # the registers and the cells that the clock step placed before the tree was built.
-  foreach group [$block getGroups] {
-    set box [lindex [[$group getRegion] getBoundaries] 0]
-    if {$pin_x >= [$box xMin] && $pin_x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      set mouth [$block findInst clk_tap_[$group getName]_gates]
-      set input [[$mouth findITerm X] getNet]
-      lassign [$mouth getLocation] mouth_x mouth_y
-      set outer [expr {$below ? [$box yMax] + 2 * $dbu : [$box yMin] - 6 * $dbu}]
-      $buffer setLocation $mouth_x $outer
-      set best $mouth
-      set best_distance [expr {abs($mouth_x - $pin_x) + abs($outer - $pin_y)}]
-    }
+  set mouth [lindex [lsort -integer -index 0 [lmap name {clk_tap_drw_channel_0_gates clk_tap_drw_channel_1_gates} {
+    set candidate [$block findInst $name]
+    if {$candidate eq "NULL"} continue
+    list [expr {abs([lindex [$candidate getLocation] 1] - $y)}] $candidate
+  }]] 0]
+  if {[llength $mouth] && [lindex $mouth 0] < 60 * $dbu} {
+    set best [lindex $mouth 1]
+    set input [[$best findITerm X] getNet]
+    set best_distance [expr {abs([lindex [$best getLocation] 0] - $pin_x) + [lindex $mouth 0]}]
   }
   [$buffer findITerm A] connect $input
   set net [odb::dbNet_create $block clk_bank_$index]

@@ -25,8 +25,7 @@ if {[llength $channels] != 2} {
 }
 
 # Replace each blockage with a fence around the registers held in it
-# The legalizer then keeps every later cell out, clock and repair buffers too, unless a
-# step adds it to the fence's group.
+# The legalizer then keeps every later cell out, until the clock step removes the fences.
 set index 0
 foreach blockage $channels {
   set box [$blockage getBBox]

@@ -246,6 +246,18 @@ foreach name [lsort [dict keys $channel_gates]] {
   puts [format "trunk: tap %-16s %3d clock gates from the mouth at (%.1f, %.1f)" $name [llength [dict get $channel_gates $name]] $gap_x $mouth_y]
 }
 
+# Open the channels to the tree
+# The fences kept logic out of the channels through placement. The legalizer keeps every cell
+# that joins no fence out of them, so the builder's buffers for the channel registers stood
+# on the far side of a bank, whose clock wires then went round it (run 16).
+foreach group [$block getGroups] {
+  if {![string match drw_channel_* [$group getName]]} continue
+  set region [$group getRegion]
+  foreach inst [$group getInsts] { $group removeInst $inst }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
 # Route the trunk on Metal4 and Metal5 at double width and spacing
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 foreach name $trunk_nets {
