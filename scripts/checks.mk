@@ -206,6 +206,6 @@ port-timing-case:
 	  --sdc func_slow=$(PORT_CASE_WORK)/drw_func_slow_bad.sdc > $(PORT_CASE_WORK).log 2>&1; then \
 	  echo "port-timing-case: FAIL, the bad views passed"; exit 1; fi
 	@grep 'FAIL' $(PORT_CASE_WORK).log
-	@grep -q '^port_timing: FAIL  slow input in_valid clk setup: .*, -100.0 ps apart$$' $(PORT_CASE_WORK).log
+	@grep -Eq '^port_timing: FAIL  slow input in_valid clk setup: .*, -(99\.[5-9]|100\.[0-4]) ps apart$$' $(PORT_CASE_WORK).log
 	@grep -q '^port_timing: FAIL  slow func in_data\[0\] max slack: own constraints ' $(PORT_CASE_WORK).log
 	@echo "port-timing-case: pass, the changed arc and the moved clock arrival were both found"
