@@ -94,8 +94,8 @@ Sign-off
 --------
 
 ``signoff run signoff/drw.toml -D stage=eco -j 8 --record`` on the ECO database. When this record was written the
-checks below had reported and the DRC deck, the faults and the record check were still running, so they are not
-judged here and ``runs/signoff.csv`` is not renewed from this run.
+checks below had reported and the faults and the record check were still running, so they are not judged here and
+``runs/signoff.csv`` is not renewed from this run.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +117,9 @@ judged here and ``runs/signoff.csv`` is not renewed from this run.
      - fail: 7,216 Min_Area markers on Metal2, 1,801 on Metal3, 635 on Metal4 and 10 Metal2 spacing markers. The same
        check on the routed database before the round (``--only routing -D stage=base``) passed, so the round's reroute
        left them although the router reported it clean
+   * - drc
+     - fail after 2,316 s: 29,650 ``M2.d``, 5,704 ``M3.d`` and 2,107 ``M4.d`` minimum-area markers and 4 ``M2.b`` spacing
+       markers, the same kind that the routing check found
    * - rebuilt
      - fail: the committed views are run 14's
    * - lock, design, size, structure, bench, crossings, placement, equiv, coverage, antenna, grid, parasitics,

@@ -45,7 +45,7 @@ route only.
 | clock insertion at slow | at most 2.7 ns from the corner pin, skew at most 0.6 ns | 2.926 ns and 1.024 ns with the ECO database's SPEF (open); trunk 0.743 ns and taps 0.477 ns within their budgets, leaves 1.911 ns over; port registers within -0.104/+0.074 ns of the mean | run 16, `make clock-check` |
 | clock pins and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | 23 of 5,666 clock pins over, worst 327.2 ps at `u_banks.g_bank[0].g_pass[0].data_q[0]`; luma capture registers 0.973 ns from the mean at slow (open) | run 16 |
 | routing | no overflow, no violation | no overflow (29.15% of capacity); the router's checker finds 9,662 markers on the ECO database, none on the database before the round (open) | run 16 |
-| DRC and LVS | the kit's decks, no waiver | LVS clean; the DRC deck had not finished when this record was written, so DRC is not judged here (open) | run 16 |
+| DRC and LVS | the kit's decks, no waiver | LVS clean; DRC fails on the ECO database with 37,461 minimum-area markers on Metal2 to Metal4 and 4 Metal2 spacing markers, left by the ECO round's reroute (open) | run 16 |
 | antennas | the kit's rules | none after the ECO round's three antenna rounds | run 16 |
 | static IR drop | at most 3% per rail | 0.11% on VDD and on VSS | run 16 |
 | power | on the bench workload | sign-off's power check passed (4 of 4 items); its figure was not read for this record | run 16 |
