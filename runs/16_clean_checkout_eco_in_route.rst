@@ -93,9 +93,14 @@ detail in this session.
 Sign-off
 --------
 
-``signoff run signoff/drw.toml -D stage=eco -j 8 --record`` on the ECO database. When this record was written the
-checks below had reported and the faults and the record check were still running, so they are not judged here and
-``runs/signoff.csv`` is not renewed from this run.
+``signoff run signoff/drw.toml -D stage=eco -j 8 --record`` on the ECO database ended with:
+
+.. code-block:: text
+
+   SIGNOFF FAIL drw (not signed off): 25 passed; failed: routing, drc, rebuilt; open: slack, clocks, electrical;
+   not applicable: frozen, levels, record
+
+``runs/signoff.csv`` holds the 16 figures that this run recorded.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +128,7 @@ checks below had reported and the faults and the record check were still running
    * - rebuilt
      - fail: the committed views are run 14's
    * - lock, design, size, structure, bench, crossings, placement, equiv, coverage, antenna, grid, parasitics,
-       corners, macros, constrained, exceptions, sdc, power, gatesim, ir (0.11%), lvs, rtl, mutants
+       corners, macros, constrained, exceptions, sdc, power, gatesim, ir (0.11%), lvs, rtl, mutants, faults, goals
      - pass
 
 The ECO round closed hold and most slews, and it routed only what it changed, but its ``repair_design`` made the
