@@ -142,7 +142,10 @@ Checks
        is not checked.
    * - write queue
      - A request in cycle ``n`` needs ``wr_ready`` high in cycle ``n-1`` or ``n-2``. ``in_ready`` is low in every
-       cycle after a cycle with ``wr_ready`` low.
+       cycle after a cycle with ``wr_ready`` low. Note that this is looser than the rule of *Bukoba-DRW interface*,
+       which the RTL follows: a request in cycle ``n`` needs ``wr_ready`` high in cycle ``n-2``. A block that
+       presented a request with ``wr_ready`` high only in cycle ``n-1`` would pass the bench. This is a listed
+       weakness of the bench.
    * - port timing
      - Each output must hold the same value 0.1 ns after an edge of its own clock and 0.1 ns before the next one. Any
        change more than 0.05 ns after an edge of its own clock is also an error.
