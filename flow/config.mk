@@ -93,8 +93,15 @@ export DRW_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_DETAIL_ROUTE_TCL = $(DRW_ROOT)/flow/fill.tcl
 # margins of the ECO round, which runs in the detailed route step, where the flow clears
 # SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN
-export DRW_ECO_SETUP_MARGIN = 0.0
+export DRW_ECO_SETUP_MARGIN = 0.05
 export DRW_ECO_HOLD_MARGIN = 0.03
+# scale of the ECO's extraction at the slow and fast corners, after the sign-off tool's corners
+export DRW_ECO_RC_SLOW = 1.11
+export DRW_ECO_RC_FAST = 0.89
+# repair rounds of the ECO, each routed and extracted again
+export DRW_ECO_ROUNDS = 2
+# buffer that the ECO puts beside a load pin whose driver has no larger size
+export DRW_ECO_LOAD_BUFFER = sg13g2_buf_4
 
 # Repair antennas on the detailed routes only
 # After the diodes of the global router's repair, its reroute spent over 15 minutes on one thread in

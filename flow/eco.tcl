@@ -6,16 +6,36 @@
 set block [ord::get_db_block]
 set ::eco_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 set ::eco_route_args [concat [lrange $::all_args 2 end] [list -output_drc $::eco_report]]
+set ::eco_work $::env(RESULTS_DIR)/eco_work
+file mkdir $::eco_work
 
-# Extract with the router's rules and read the result for both corners
-# The flow has one set of extraction rules, so both corners take the same file.
+# Extract in a session of its own, from a copy of the database
+# extract_parasitics puts every net's wire in order first and drops the router's patches
+# (minimum-area and spacing patches) on the way; run 16 lost them on every net this way.
+# The child scales the result to the sign-off tool's corners, which its timing notes give as
+# about 11% above (slow) and below (fast) the nominal extraction.
 proc eco_parasitics {label} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/eco_$label.spef
-  write_spef $spef
-  foreach corner {slow fast} { read_spef -corner $corner $spef }
-  puts "eco: $label parasitics extracted with $::env(RCX_RULES)"
+  set odb $::eco_work/extract_$label.odb
+  set script $::eco_work/extract_$label.tcl
+  set log $::eco_work/extract_$label.log
+  write_db $odb
+  set handle [open $script w]
+  puts $handle "read_db $odb"
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  foreach corner {slow fast} factor [list $::env(DRW_ECO_RC_SLOW) $::env(DRW_ECO_RC_FAST)] {
+    puts $handle "adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor"
+    puts $handle "write_spef $::env(RESULTS_DIR)/eco_${label}_$corner.spef"
+  }
+  puts $handle "puts {eco-extract: done}"
+  close $handle
+  if {[catch {exec $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit $script >& $log}]
+      || [catch {exec grep -q {^eco-extract: done} $log}]} {
+    utl::error FLW 934 "The ECO's extraction failed, see $log."
+  }
+  file delete $odb
+  foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS_DIR)/eco_${label}_$corner.spef }
+  puts "eco: $label parasitics extracted with $::env(RCX_RULES), scaled by $::env(DRW_ECO_RC_SLOW) (slow) and $::env(DRW_ECO_RC_FAST) (fast)"
 }
 
 # Count the nets over the kit's fanout limit of 8, antenna diodes aside
@@ -26,11 +46,22 @@ proc fanout_violations {} {
     if {[$net isSpecial]} continue
     set loads 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { incr loads }
+      if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} { incr loads }
     }
     if {$loads > 8} { incr count }
   }
   return $count
+}
+
+proc dont_use {cell} {
+  foreach pattern [concat $::env(DONT_USE_CELLS) sg13g2_buf_1] {
+    if {[string match $pattern $cell]} { return 1 }
+  }
+  return 0
+}
+
+proc is_diode {inst} {
+  return [string match sg13g2_antenna* [[$inst getMaster] getName]]
 }
 
 # Print the figures and return the count of misses
@@ -52,6 +83,78 @@ proc eco_figures {label} {
   return [expr {$misses + $slew + $capacitance + $fanout + $antennas}]
 }
 
+# Size up the drivers of the nets that break a slew or capacitance limit, clock nets aside
+# A resized driver keeps its net's extracted parasitics, so each pass is timed on routed wires.
+set ::eco_load_buffers 0
+proc eco_size_drivers {} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach inst [$block getInsts] { dict set names [string map {\\ {}} [$inst getName]] $inst }
+  set total 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set report $::eco_work/electrical_$pass.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set handle [open $report]
+    set lines [split [read $handle] \n]
+    close $handle
+    set drivers [dict create]
+    set load_pins {}
+    foreach line $lines {
+      if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+      if {![dict exists $names $inst_name]} continue
+      set iterm [[dict get $names $inst_name] findITerm $pin_name]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      if {[$iterm isInputSignal] && [lsearch -exact $load_pins [list $inst_name $pin_name]] < 0} {
+        lappend load_pins [list $inst_name $pin_name]
+      }
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { dict set drivers [[$candidate getInst] getName] [$candidate getInst] }
+      }
+    }
+    set resized 0
+    set buffered 0
+    set resized_now [dict create]
+    foreach driver [dict values $drivers] {
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} continue
+      set next ""
+      foreach candidate [lsort -integer -unique [lmap lib_cell [get_lib_cells -quiet ${family}_*] {
+        set name [get_full_name $lib_cell]
+        if {![regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" [lindex [split $name /] end] -> n] || $n <= $size} continue
+        if {[dont_use [lindex [split $name /] end]]} continue
+        set n
+      }]] { set next ${family}_$candidate; break }
+      if {$next eq ""} continue
+      dict set resized_now [$driver getName] 1
+      $driver swapMaster [[ord::get_db] findMaster $next]
+      incr resized
+    }
+    # A load pin whose driver has no larger size, such as a hold delay cell far from a bank's pin,
+    # gets a buffer of its own beside it, once
+    foreach pin $load_pins {
+      lassign $pin inst_name pin_name
+      set iterm [[dict get $names $inst_name] findITerm $pin_name]
+      set driver ""
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+      }
+      if {$driver eq "" || [dict exists $resized_now [$driver getName]] || [string match eco_load_* [$driver getName]]} continue
+      set box [$iterm getBBox]
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set name eco_load_[incr ::eco_load_buffers]
+      insert_buffer -buffer_cell $::env(DRW_ECO_LOAD_BUFFER) -load_pins [get_pins "[[$iterm getInst] getName]/$pin_name"] \
+        -location [list $x $y] -buffer_name $name -net_name $name
+      incr buffered
+    }
+    puts "eco: sizing pass $pass, [dict size $drivers] drivers of violating nets, $resized resized, $buffered load pins buffered"
+    incr total [expr {$resized + $buffered}]
+    if {$resized + $buffered == 0} break
+  }
+  return $total
+}
+
 # Route what changed and fail on any violation that the router leaves
 proc eco_route {} {
   file delete $::eco_report
@@ -68,21 +171,23 @@ proc eco_route {} {
   puts "eco: detailed route clean"
 }
 
-set_propagated_clock [all_clocks]
-eco_parasitics before
-set misses [eco_figures before]
-
-if {$misses > 0} {
+# One round: repair on the extracted parasitics, legalize, route the changed nets
+proc eco_round {} {
+  set block [ord::get_db_block]
   # Record every cell's master and place
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
 
-  # Repair on the routed parasitics
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
-  repair_design -verbose
+  eco_size_drivers
+
+  # No repair_design here: it counts the antenna diodes as loads against the fanout limit of 8,
+  # which the sign-off tool applies without them, and sizes its buffers on wire load models.
+  # Run 16's round split the scan enable's nets for the diodes, into sg13g2_buf_1 on routed nets
+  # of 300 to 430 fF. The fanout limit without the diodes is counted in eco_figures.
   repair_timing -setup -hold -setup_margin $::env(DRW_ECO_SETUP_MARGIN) -hold_margin $::env(DRW_ECO_HOLD_MARGIN) -verbose
 
   # Legalize the new and resized cells only
@@ -125,10 +230,19 @@ if {$misses > 0} {
     eco_route
     incr round
   }
+}
 
-  # Time the result on fresh parasitics
-  eco_parasitics after
-  eco_figures after
+# Buffers that repair_timing adds are timed on wire load models for their new nets (EST-0027),
+# so the weakest buffer is kept out.
+set_dont_use [get_lib_cells sg13g2_buf_1]
+set_propagated_clock [all_clocks]
+eco_parasitics before
+set misses [eco_figures before]
+for {set round 1} {$misses > 0 && $round <= $::env(DRW_ECO_ROUNDS)} {incr round} {
+  puts "eco: round $round"
+  eco_round
+  eco_parasitics after_$round
+  set misses [eco_figures after_$round]
 }
 
 # Fill and connect the supplies
