@@ -87,18 +87,4 @@ puts $file $text
 close $file
 puts "views: wrote [file tail $sdc]"
 
-# Keep the slew that the constraints' driver gives each data input, for the timing model
-if {$mode eq "func"} {
-  set slews [open $::env(VIEWS_WORK)/drw_input_slews_$corner.tcl w]
-  foreach port [get_ports -filter "direction == input" *] {
-    set name [get_full_name $port]
-    if {$name in {clk apb_pclk}} continue
-    foreach edge {rise fall} {
-      set slew [format %.4f [get_property $port slew_max_$edge]]
-      puts $slews "set_input_transition -$edge $slew \[get_ports {$name}\]"
-    }
-  }
-  close $slews
-  puts "views: kept the input slews for the $corner model"
-}
 puts "views: done $mode $corner"
