@@ -95,9 +95,9 @@ export POST_DETAIL_ROUTE_TCL = $(DRW_ROOT)/flow/fill.tcl
 # SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN
 export DRW_ECO_SETUP_MARGIN = 0.05
 export DRW_ECO_HOLD_MARGIN = 0.03
-# scale of the ECO's extraction at the slow and fast corners, after the sign-off tool's corners
-export DRW_ECO_RC_SLOW = 1.11
-export DRW_ECO_RC_FAST = 0.89
+# capacitance scale of the ECO's extraction at the slow and fast corners, as the sign-off corners take it
+export DRW_ECO_CAP_SLOW = 1.12
+export DRW_ECO_CAP_FAST = 0.88
 # repair rounds of the ECO, each routed and extracted again
 export DRW_ECO_ROUNDS = 2
 # buffer that the ECO puts beside a load pin whose driver has no larger size

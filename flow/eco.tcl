@@ -12,8 +12,7 @@ file mkdir $::eco_work
 # Extract in a session of its own, from a copy of the database
 # extract_parasitics puts every net's wire in order first and drops the router's patches
 # (minimum-area and spacing patches) on the way; run 16 lost them on every net this way.
-# The child scales the result to the sign-off tool's corners, which its timing notes give as
-# about 11% above (slow) and below (fast) the nominal extraction.
+# The child scales the capacitance to the sign-off corners, 12% above nominal at slow and below it at fast.
 proc eco_parasitics {label} {
   set odb $::eco_work/extract_$label.odb
   set script $::eco_work/extract_$label.tcl
@@ -23,8 +22,8 @@ proc eco_parasitics {label} {
   puts $handle "read_db $odb"
   puts $handle "define_process_corner -ext_model_index 0 X"
   puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  foreach corner {slow fast} factor [list $::env(DRW_ECO_RC_SLOW) $::env(DRW_ECO_RC_FAST)] {
-    puts $handle "adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor"
+  foreach corner {slow fast} factor [list $::env(DRW_ECO_CAP_SLOW) $::env(DRW_ECO_CAP_FAST)] {
+    puts $handle "adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor"
     puts $handle "write_spef $::env(RESULTS_DIR)/eco_${label}_$corner.spef"
   }
   puts $handle "puts {eco-extract: done}"
@@ -34,8 +33,20 @@ proc eco_parasitics {label} {
     utl::error FLW 934 "The ECO's extraction failed, see $log."
   }
   file delete $odb
+  eco_read_spef $label
+
+  # Read the constraints again, so that the port budgets count from the routed tree's mean arrival
+  # The written constraints keep the reference register that the tree step chose. A load set by the
+  # constraints is timed wrongly until the parasitics are read once more.
+  set ::clock_tree_built 1
+  read_sdc $::env(DRW_SDC)
+  set_propagated_clock [all_clocks]
+  eco_read_spef $label
+  puts "eco: $label parasitics extracted with $::env(RCX_RULES), capacitance scaled by $::env(DRW_ECO_CAP_SLOW) (slow) and $::env(DRW_ECO_CAP_FAST) (fast)"
+}
+
+proc eco_read_spef {label} {
   foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS_DIR)/eco_${label}_$corner.spef }
-  puts "eco: $label parasitics extracted with $::env(RCX_RULES), scaled by $::env(DRW_ECO_RC_SLOW) (slow) and $::env(DRW_ECO_RC_FAST) (fast)"
 }
 
 # Count the nets over the kit's fanout limit of 8, antenna diodes aside

@@ -67,6 +67,18 @@ foreach gate [$block getInsts] {
   # Keep the first piece outside the fences on the gate, and give every other piece a clone
   set kept [lsearch -index 0 $pieces core]
   if {$kept < 0} { set kept 0 }
+
+  # Move the gate to the registers that it keeps
+  # Left where the placer put it for all of its registers, bank 0's data gate in run 17 drove its one
+  # remaining register over 420 um, with 393 ps of clock slew at typical.
+  set points [lindex $pieces $kept 2]
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 1]
+    incr sum_y [lindex $point 2]
+  }
+  $gate setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
   foreach piece [lreplace $pieces $kept $kept] {
     lassign $piece part label points
     set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$label"]
