@@ -87,9 +87,9 @@ requirements. Row C1 is a change made after the RTL freeze.
      - The clock insertion budget summed to exactly 2.7 ns before the 5% derate.
      - high
      - The tree is planned at 2.3 ns and the cap is checked with derates.
-     - ``make clock-check`` with the routed SPEF: 2.926 ns and 1.024 ns in run 16 (2.826 ns and 0.713 ns in run 14),
-       over both caps; the trunk (0.743 ns) and the taps (0.477 ns) are within their budgets and the leaves (1.911 ns)
-       are not (open, listed in ``signoff/pending``)
+     - ``make clock-check`` with the routed SPEF of the ECO database: insertion 2.060 ns and skew 0.432 ns in run 18
+       (2.063 ns and 0.442 ns in run 17), within both caps; trunk 0.739 ns, taps 0.453 ns and leaves 0.953 ns, each
+       within its budget (closed)
    * - R14
      - ``in_ready`` driven from the east edge spent its 4.15 ns on clock latency and 1.5 mm of wire.
      - high

@@ -321,9 +321,11 @@ Timing models
 -------------
 
 Each model has setup and hold arcs from every input to its clock, a clock-to-output arc for every output, and the
-block's clock latency as its clock tree paths. The models carry no derate, so your timer applies its own. The arcs
-assume the specified driver, so each input's arcs are taken with the slew that ``sg13g2_buf_4`` gives that input's
-own net, and your timer adds the driver's delay into the pin capacitance that the model states.
+block's clock latency as its clock tree paths. The models carry no derate, so your timer applies its own. The input
+arcs assume the specified driver (``sg13g2_buf_4``). They hold its delay into the routed input net, less its delay
+into the pin capacitance that the model states, which your timer adds. An output whose earliest and latest
+clock-to-output differ by more than 2 ps gets an early arc for each edge beside the latest, so that your timer takes
+the earliest for hold. Only ``in_ready``, the AND of two registers, has them.
 
 .. list-table::
    :header-rows: 1
@@ -339,16 +341,9 @@ own net, and your timer adds the driver's delay into the pin capacitance that th
      - 0.5996 ns, 0.6343 ns
      - 0.2745 ns, 0.2977 ns
 
-``make port-timing`` compares every arc with the flat block at the same corner (run 14's database). The clock tree
-paths and all but four ports agree within 3.8 ps. Allow for these four when you close timing at the block's ports:
-
-* ``in_ready``: a model gives one clock-to-output for each edge, the latest. Its earliest arrival is 223 ps before the
-  model's at slow (2.893 ns) and 68 ps before it at fast (1.253 ns), because several registers drive it over paths of
-  different length. Check hold at the register that takes ``in_ready`` against these earliest arrivals.
-* ``scan_in[9]``, ``in_hdr[17]`` and ``in_hdr[18]``: setup is pessimistic and hold optimistic by up to 24 ps
-  (``scan_in[9]`` at slow) and 13 ps (``in_hdr[17]`` and ``in_hdr[18]``). These are long input nets, and the most
-  likely cause is that a model's single pin capacitance cannot show their resistance, so the driver's delay comes out
-  too long at the SoC.
+``make port-timing`` compares every arc with the flat block at the same corner. On run 18's ECO database all 520
+arcs at each corner agree within 3.1 ps (the test's tolerance is 10 ps). The clock tree path figures above are still
+run 14's and are renewed from the signed-off database.
 
 Power
 -----

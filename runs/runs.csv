@@ -20,3 +20,5 @@ first GDS,13_tie_nets_and_first_gds,final (GDS),34227,694478,61.3,-3.088,-14.78,
 make signoff (clean checkout),14_clock_leaves_and_eco,sign-off on the routed database (ECO round failed),34897,699065,61.5,-1.974,-25.95,-0.033 (fast),0,0
 writer rework and channel fences (working build),15_writer_channels_and_clock_gates,global route,,,,-0.037,,,0,not run
 clean checkout with the ECO in the router's session,16_clean_checkout_eco_in_route,sign-off on the ECO database,33917,689797,,-1.010,,+0.021 (fast),0,37465
+ECO with its own extraction session (working build),17_eco_extraction_and_sizing,sign-off on the ECO database,32885,682572,60.6,-0.019,-0.028,+0.008 (fast),0,0
+gate moves and ECO at sign-off corners (working build),18_gate_moves_and_eco_at_signoff_corners,sign-off groups slack clocks electrical routing on the ECO database,,,,+0.027,0.000,-0.027 (fast),0,not run

@@ -1,13 +1,13 @@
 # drw functional mode at the slow corner
 
 # Written by flow/views_sdc.tcl from constraints/drw_func.sdc. Each port delay counts from the clock
-# arrival at the register nearest the mean arrival of ihp-sg13g2/drw/base/6_final.odb at the slow corner.
-# apb_pclk: mean 0.7367 ns, register u_apb_regs.regs[400]$_DFF_P_/CLK
-set apb_pclk_arrival_early 0.6999
-set apb_pclk_arrival_late 0.7736
-# clk: mean 2.1934 ns, register u_vfilt.g_lane[3].u_lane.outer_product_q[7]$_DFF_P_/CLK
-set clk_arrival_early 2.0836
-set clk_arrival_late 2.3029
+# arrival at the register nearest the mean arrival of ihp-sg13g2/drw/eco/6_final.odb at the slow corner.
+# apb_pclk: mean 0.8290 ns, register u_apb_regs.regs[333]$_DFF_P_/CLK
+set apb_pclk_arrival_early 0.7875
+set apb_pclk_arrival_late 0.8704
+# clk: mean 1.7726 ns, register u_col_store.g_row[12].row_q[0]$_DFF_P_/CLK
+set clk_arrival_early 1.6840
+set clk_arrival_late 1.8612
 
 # core clock
 set clk_period 7.2727

@@ -10,13 +10,12 @@ direction and about 35,000 placed cells.
 
 The block is **not signed off**. Closed: the full RTL, with the writer's address pipeline reworked after run 14, its
 bench (including pitches up to 0xFFFC), coverage and mutants; the floorplan with the channels between the banks
-holding only the banks' own registers; scan with capture simulation; hold at every corner in both modes; shift-mode
-setup; routing with no overflow; an ECO round that routes only what it changed, inside the router's session; LVS;
-the hand-off views with an abstract that passes its own check. Open: setup in functional mode on the scan enable's
-buffer chain that the ECO round added, the clock insertion and skew caps (the channel registers' leaves), the
-router-checker markers that the ECO round's reroute left, the clock-pin slew limit, electrical limits, four ports of
-the timing models, and the committed views, which come from run 14. Every open item is listed in
-`signoff/pending`.
+holding only the banks' own registers; scan with capture simulation; setup at every corner in both modes; the clock
+insertion and skew caps and the clock-pin slew limit; routing with no overflow and no router or DRC marker; an ECO
+round that routes only what it changed and keeps the router's patches; LVS; the hand-off views, whose abstract and
+timing models pass their own checks. Open, each in `signoff/pending`: hold at fast on one scan input path
+(-0.027 ns) and one pin over the capacitance limit (315.7 fF against 300 fF), both on run 18's ECO database. No
+clean-checkout `make signoff` has run since run 16; the figures below name their run.
 
 ## Targets and results
 
@@ -26,30 +25,30 @@ slot that advances by one macroblock row, instead of multiplying the line by the
 spread over 1 mm and whose product nets went round the north banks. The write requests at the port are unchanged.
 The specification's section *RTL freeze* gives the details.
 
-The figures of run 16 come from `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit `890a62e`, which
-stopped after both detailed routes on two flow faults. From the same global route, the stages after it were run by
-hand at commit `b5780af` as the target runs them (`runs/16_clean_checkout_eco_in_route.rst`), and sign-off judged the
-ECO database. Commit `10580ca` changes the clock tree of the channels after this run and has been judged at global
-route only.
+Run 16 is `make signoff` on a clean checkout of commit `890a62e`, finished by hand at `b5780af`. Runs 17 and 18
+are working builds of commits `b58d304` and `9462631` through the ECO round. Run 17 was judged by the whole
+`signoff run` on its ECO database; run 18, whose database the committed views come from, by the groups slack,
+clocks, electrical and routing and by the own scripts (`runs/18_gate_moves_and_eco_at_signoff_corners.rst`).
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock at slow (1.08 V, 125 C) with 5% OCV | 7.2727 ns, 220 ps setup uncertainty | WNS -1.010 ns, 38 of 17,644 endpoints missing by 11.67 ns in all, the worst from `scan_en` through the ECO round's fanout buffers (open); +1.545 ns at typical, +2.773 ns at fast | run 16 |
-| hold at slow, typical and fast | 50 ps uncertainty | met in both modes: +0.135 ns at slow, +0.077 ns at typical, +0.021 ns at fast | run 16 |
-| APB clock and shift mode | 20 ns and 40 ns, 400 ps uncertainty | met; shift-mode setup +0.824 ns at slow (run 14's `apb_presetn` miss is gone) | run 16 |
+| core clock at slow (1.08 V, 125 C) with 5% OCV | 7.2727 ns, 220 ps setup uncertainty | WNS +0.027 ns at slow (run 18); run 17 -0.019 ns, run 16 -1.010 ns | run 18 |
+| hold at slow, typical and fast | 50 ps uncertainty | -0.027 ns at fast on `scan_in[1]` to a writer register's scan input, in both modes (open); run 17 +0.008 ns | run 18 |
+| APB clock and shift mode | 20 ns and 40 ns, 400 ps uncertainty | met; shift-mode setup +0.696 ns at slow | run 17 |
 | throughput | `block_cycles * lanes` at most 32 | 8.000 x 4 = 32.0 over a whole macroblock row; 16.0 x 2 = 32.0 at `LANES = 2` | bench `test=workload`, `make bench-lanes2` |
 | outline | die area at most 1,827,430 um2, fixed at RTL freeze | 1655.64 x 1103.76 um die (1,827,430 um2), 53.26% at the floorplan with the reworked writer | run 04, `make floorplan-check` |
-| scan | balanced chains over both domains | 11 chains of 472 or 473 flops on `clk`, 1 of 472 on `apb_pclk`; shift and 64 captures pass on the final netlist | `make floorplan-check`, `make scan-sim` (run 16) |
+| scan | balanced chains over both domains | 11 chains of 472 or 473 flops on `clk`, 1 of 472 on `apb_pclk`; shift and 64 captures pass on the final netlist | `make floorplan-check`, `make scan-sim` (run 17) |
 | pins | input west, write port east, APB and scan north, `clk` at the south-west corner | held by `make floorplan-check` and `make lef-check` | CI, run 16 |
 | layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | held by `make floorplan-check`, `make lef-check` and sign-off's routing check | CI, run 16 |
-| clock insertion at slow | at most 2.7 ns from the corner pin, skew at most 0.6 ns | 2.926 ns and 1.024 ns with the ECO database's SPEF (open); trunk 0.743 ns and taps 0.477 ns within their budgets, leaves 1.911 ns over; port registers within -0.104/+0.074 ns of the mean | run 16, `make clock-check` |
-| clock pins and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | 23 of 5,666 clock pins over, worst 327.2 ps at `u_banks.g_bank[0].g_pass[0].data_q[0]`; luma capture registers 0.973 ns from the mean at slow (open) | run 16 |
-| routing | no overflow, no violation | no overflow (29.15% of capacity); the router's checker finds 9,662 markers on the ECO database, none on the database before the round (open) | run 16 |
-| DRC and LVS | the kit's decks, no waiver | LVS clean; DRC fails on the ECO database with 37,461 minimum-area markers on Metal2 to Metal4 and 4 Metal2 spacing markers, left by the ECO round's reroute (open) | run 16 |
-| antennas | the kit's rules | none after the ECO round's three antenna rounds | run 16 |
-| static IR drop | at most 3% per rail | 0.11% on VDD and on VSS | run 16 |
-| power | on the bench workload | 56.19 mW at 7.2727 ns | run 16 |
-| planned size | about 32,000 placed cells | 33,917 cells (without fill), 689,797 um2 of cell area | run 16 |
+| clock insertion at slow | at most 2.7 ns from the corner pin, skew at most 0.6 ns | 2.060 ns and 0.432 ns with the ECO database's SPEF; trunk 0.739 ns, taps 0.453 ns, leaves 0.953 ns, each within its budget; output port registers within -0.179/+0.114 ns of the mean | run 18, `make clock-check` |
+| clock pins and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | met (run 17 had 2 pins at 392.8 ps, from a clock gate left 420 um from its register) | run 18 |
+| routing | no overflow, no violation | no overflow (27.05% of capacity); the router's checker finds no marker on the ECO database | run 18 |
+| slew, capacitance, fanout | the kit's and the constraints' limits | one pin over: `_39733_/Y` 315.7 fF against 300 fF at slow (open) | run 18 |
+| DRC and LVS | the kit's decks, no waiver | DRC and LVS clean on the ECO database | run 17 (not rerun on run 18) |
+| antennas | the kit's rules | none after the ECO round's antenna rounds | run 18 |
+| static IR drop | at most 3% per rail | 0.10% | run 17 |
+| power | on the bench workload | 54.91 mW at 7.2727 ns | run 17 |
+| planned size | about 32,000 placed cells | 32,885 cells (without fill), 682,572 um2 of cell area | run 17 |
 
 ## Use
 
@@ -71,8 +70,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 `views/` holds the small views: the abstract `drw.lef`, the timing models `drw_slow.lib` and `drw_fast.lib`, and the
 stand-alone constraints `drw_func_slow.sdc`, `drw_func_fast.sdc`, `drw_shift_slow.sdc` and `drw_shift_fast.sdc`. They
-were written from the routed database of run 14 before its ECO round
-(`build/flow/results/ihp-sg13g2/drw/base/6_final.odb`). Sign-off compares each of them with the copy that
+were written from run 18's ECO database (`build/flow/results/ihp-sg13g2/drw/eco/6_final.odb`). Sign-off compares each of them with the copy that
 `make signoff` writes under `build/views/` (`[[rebuilt]]` in `signoff/drw.toml`), so you commit them again whenever
 the final database changes.
 
