@@ -644,13 +644,14 @@ arcs at each corner, and the hand-off constraints gave the port slacks of the bl
 
 Apart from these three ports and ``in_hdr[17]``, which behaves like ``in_hdr[18]``, every arc agrees within 3.8 ps.
 
-The test therefore fails at both corners, and the failure is listed in ``signoff/pending``. A model gives each output
-a single clock-to-output, the latest, while several registers reach ``in_ready`` over paths of different length. The
-three long input nets most likely fail because a model states one pin capacitance, so the driver in front of it sees
-the whole net's capacitance without the resistance that shields part of it in the flat block. This was not traced
-further. A first version of the views gave each input an ideal edge, and ``scan_in[9]`` then came out 59 ps
-optimistic in setup at slow. The views now give each input the slew that its specified driver gives it, which leaves
-the 24 ps in the table.
+With those models the test failed at both corners. The cause of each miss was then found and fixed in the view
+writer. A model gives each output only its latest clock-to-output, and ``in_ready`` is the AND of two registers, so
+its earliest arrival was missing; ``flow/model_arcs.py`` now adds early arcs taken from the flat block. The long input
+nets failed because the model was written with an ideal edge at the pin, which gave each net its whole Elmore delay
+and slew degradation. The model is now written with the specified driver on each data input, and the driver's delay
+into the lumped pin is taken back out of the checks. On run 18's ECO database the test passes at both corners: 520
+arcs each, widest 3.1 ps apart (``scan_out[6]``, clock to output), with ``in_ready``'s earliest arrival within
+0.5 ps. The correction holds for ``sg13g2_buf_4`` as the driver, the one that the specification gives.
 
 Not covered by these scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
