@@ -94,7 +94,8 @@ export POST_DETAIL_ROUTE_TCL = $(DRW_ROOT)/flow/fill.tcl
 # margins of the ECO round, which runs in the detailed route step, where the flow clears
 # SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN
 export DRW_ECO_SETUP_MARGIN = 0.05
-export DRW_ECO_HOLD_MARGIN = 0.03
+# The round's hold at fast read up to 0.037 ns better than sign-off's in run 18
+export DRW_ECO_HOLD_MARGIN = 0.07
 # capacitance scale of the ECO's extraction at the slow and fast corners, as the sign-off corners take it
 export DRW_ECO_CAP_SLOW = 1.12
 export DRW_ECO_CAP_FAST = 0.88
@@ -102,6 +103,8 @@ export DRW_ECO_CAP_FAST = 0.88
 export DRW_ECO_ROUNDS = 2
 # buffer that the ECO puts beside a load pin whose driver has no larger size
 export DRW_ECO_LOAD_BUFFER = sg13g2_buf_4
+# buffer that the ECO puts beside a driver over its own limit that has no larger size
+export DRW_ECO_DRIVE_BUFFER = sg13g2_buf_8
 
 # Repair antennas on the detailed routes only
 # After the diodes of the global router's repair, its reroute spent over 15 minutes on one thread in

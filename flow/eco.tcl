@@ -97,6 +97,9 @@ proc eco_figures {label} {
 # Size up the drivers of the nets that break a slew or capacitance limit, clock nets aside
 # A resized driver keeps its net's extracted parasitics, so each pass is timed on routed wires.
 set ::eco_load_buffers 0
+set ::eco_drive_buffers 0
+# The net of a shielded driver keeps its old parasitics until it is routed again
+set ::eco_shielded [dict create]
 proc eco_size_drivers {} {
   set block [ord::get_db_block]
   set names [dict create]
@@ -110,6 +113,7 @@ proc eco_size_drivers {} {
     close $handle
     set drivers [dict create]
     set load_pins {}
+    set driver_pins [dict create]
     foreach line $lines {
       if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
       if {![dict exists $names $inst_name]} continue
@@ -118,6 +122,7 @@ proc eco_size_drivers {} {
       if {[$iterm isInputSignal] && [lsearch -exact $load_pins [list $inst_name $pin_name]] < 0} {
         lappend load_pins [list $inst_name $pin_name]
       }
+      if {[$iterm isOutputSignal]} { dict set driver_pins $inst_name $pin_name }
       foreach candidate [$net getITerms] {
         if {[$candidate isOutputSignal]} { dict set drivers [[$candidate getInst] getName] [$candidate getInst] }
       }
@@ -159,7 +164,26 @@ proc eco_size_drivers {} {
         -location [list $x $y] -buffer_name $name -net_name $name
       incr buffered
     }
-    puts "eco: sizing pass $pass, [dict size $drivers] drivers of violating nets, $resized resized, $buffered load pins buffered"
+    # A driver over its own limit that has no larger size gets a buffer beside it for all its loads
+    set shielded 0
+    dict for {inst_name pin_name} $driver_pins {
+      set driver [dict get $names $inst_name]
+      if {[dict exists $resized_now [$driver getName]] || [dict exists $::eco_shielded [$driver getName]]} continue
+      dict set ::eco_shielded [$driver getName] 1
+      set net [[$driver findITerm $pin_name] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+      }
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      lassign [$driver getLocation] x y
+      set name eco_drive_[incr ::eco_drive_buffers]
+      insert_buffer -buffer_cell $::env(DRW_ECO_DRIVE_BUFFER) -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
+      incr shielded
+    }
+    incr buffered $shielded
+    puts "eco: sizing pass $pass, [dict size $drivers] drivers of violating nets, $resized resized, $buffered load pins or drivers buffered"
     incr total [expr {$resized + $buffered}]
     if {$resized + $buffered == 0} break
   }
