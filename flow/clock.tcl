@@ -264,3 +264,6 @@ check_placement -verbose
 
 # Connect the supplies of the new buffers
 global_connect
+
+# Keep net names apart from instance names, so that extracted parasitics read back whole
+source [file join [file dirname [info script]] names.tcl]

@@ -94,7 +94,8 @@ export POST_DETAIL_ROUTE_TCL = $(DRW_ROOT)/flow/fill.tcl
 # margins of the ECO round, which runs in the detailed route step, where the flow clears
 # SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN
 export DRW_ECO_SETUP_MARGIN = 0.05
-# The round's hold at fast read up to 0.037 ns better than sign-off's in run 18
+# The round's hold at fast read up to 0.037 ns better than sign-off's in run 18, when the clock nets
+# named like their buffers lost most of their parasitics on reading (see flow/names.tcl)
 export DRW_ECO_HOLD_MARGIN = 0.07
 # capacitance scale of the ECO's extraction at the slow and fast corners, as the sign-off corners take it
 export DRW_ECO_CAP_SLOW = 1.12

@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set ::eco_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 set ::eco_route_args [concat [lrange $::all_args 2 end] [list -output_drc $::eco_report]]
 set ::eco_work $::env(RESULTS_DIR)/eco_work
+set ::eco_scripts [file dirname [info script]]
 file mkdir $::eco_work
 
 # Extract in a session of its own, from a copy of the database
@@ -14,6 +15,7 @@ file mkdir $::eco_work
 # (minimum-area and spacing patches) on the way; run 16 lost them on every net this way.
 # The child scales the capacitance to the sign-off corners, 12% above nominal at slow and below it at fast.
 proc eco_parasitics {label} {
+  source [file join $::eco_scripts names_check.tcl]
   set odb $::eco_work/extract_$label.odb
   set script $::eco_work/extract_$label.tcl
   set log $::eco_work/extract_$label.log

@@ -51,7 +51,7 @@ place: gplace
 	@$(call flow_gate,place,$(FLOW_RESULTS)/3_place.odb)
 
 cts: place
-	@$(FLOW_STAGE) cts --after place --inputs $(addprefix $(DRW_ROOT)/flow/, trunk.tcl clock.tcl) --settings $(FLOW_SETTINGS):setup,clock\ tree \
+	@$(FLOW_STAGE) cts --after place --inputs $(addprefix $(DRW_ROOT)/flow/, trunk.tcl clock.tcl names.tcl) --settings $(FLOW_SETTINGS):setup,clock\ tree \
 	  --outputs $(FLOW_RESULTS)/4_cts.odb -- $(FLOW_ORFS) do-cts
 	@$(call flow_gate,cts,$(FLOW_RESULTS)/4_cts.odb)
 
@@ -78,7 +78,7 @@ final: route
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/drw/eco
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/drw/eco
 eco: grt
-	@$(FLOW_STAGE) eco --after grt --inputs $(DRW_ROOT)/flow/eco.tcl $(DRW_ROOT)/flow/fill.tcl $(DRW_ROOT)/flow/names.tcl \
+	@$(FLOW_STAGE) eco --after grt --inputs $(DRW_ROOT)/flow/eco.tcl $(DRW_ROOT)/flow/fill.tcl $(DRW_ROOT)/flow/names.tcl $(DRW_ROOT)/flow/names_check.tcl \
 	  --settings $(FLOW_SETTINGS):setup,routing,finishing --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds \
 	  -- $(MAKE) --no-print-directory -f $(DRW_ROOT)/flow/flow.mk run-eco DRW_RTL=$(DRW_RTL) FLOW_WORK=$(FLOW_WORK)
 
