@@ -52,7 +52,8 @@ router's checker finds no marker. Two items remain:
 
 * Hold at fast on one input port path, ``scan_in[1]`` to the scan input of a writer register, -0.027 ns. The round
   read +0.010 ns there. Its session holds both corners, and the port budget counts from the mean clock arrival,
-  which sign-off takes with one corner loaded.
+  which sign-off takes with one corner loaded. (Run 19 found the real cause: the round's extraction dropped most of
+  the wire of 46 clock nets named like their buffers; see its record.)
 * ``_39733_`` (``sg13g2_nor2_2``, the largest size of its cell) drives 315.7 fF against 300 fF. The round sizes up
   drivers and buffers load pins, but puts no buffer after a driver that has no larger size.
 
