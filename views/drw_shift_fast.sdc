@@ -2,12 +2,12 @@
 
 # Written by flow/views_sdc.tcl from constraints/drw_shift.sdc. Each port delay counts from the clock
 # arrival at the register nearest the mean arrival of ihp-sg13g2/drw/eco/6_final.odb at the fast corner.
-# apb_pclk: mean 0.3645 ns, register u_apb_regs.regs[279]$_DFF_P_/CLK
+# apb_pclk: mean 0.3644 ns, register u_apb_regs.regs[261]$_DFF_P_/CLK
 set apb_pclk_arrival_early 0.3462
 set apb_pclk_arrival_late 0.3827
-# clk: mean 0.8006 ns, register u_col_store.g_row[3].row_q[11]$_DFF_P_/CLK
-set clk_arrival_early 0.7606
-set clk_arrival_late 0.8407
+# clk: mean 0.8008 ns, register u_col_store.g_row[9].row_q[27]$_DFF_P_/CLK
+set clk_arrival_early 0.7608
+set clk_arrival_late 0.8408
 
 # core clock
 set shift_period 40.0

@@ -2,12 +2,12 @@
 
 # Written by flow/views_sdc.tcl from constraints/drw_shift.sdc. Each port delay counts from the clock
 # arrival at the register nearest the mean arrival of ihp-sg13g2/drw/eco/6_final.odb at the slow corner.
-# apb_pclk: mean 0.8290 ns, register u_apb_regs.regs[333]$_DFF_P_/CLK
-set apb_pclk_arrival_early 0.7875
-set apb_pclk_arrival_late 0.8704
-# clk: mean 1.7726 ns, register u_col_store.g_row[12].row_q[0]$_DFF_P_/CLK
-set clk_arrival_early 1.6840
-set clk_arrival_late 1.8612
+# apb_pclk: mean 0.8291 ns, register u_apb_regs.regs[75]$_DFF_P_/CLK
+set apb_pclk_arrival_early 0.7877
+set apb_pclk_arrival_late 0.8706
+# clk: mean 1.7691 ns, register u_writer.g_slot[0].slot_q[94]$_DFF_P_/CLK
+set clk_arrival_early 1.6806
+set clk_arrival_late 1.8575
 
 # core clock
 set shift_period 40.0
