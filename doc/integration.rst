@@ -6,8 +6,9 @@ edge, write requests to the frame-store queue leave on the east edge, and the AP
 north edge. The core clock enters at the southwest corner. This page gives what you need to place the block in the SoC
 and close it at the top level. Port behaviour and registers are in *Bukoba-DRW interface*.
 
-The figures below come from run 14, whose routed database was judged by sign-off and written out as the views. The
-block is not signed off yet, and the figures will be renewed from the final run.
+The figures below come from run 20, a ``make signoff`` on a clean checkout. Its ECO database
+(``build/flow/results/ihp-sg13g2/drw/eco/6_final.odb``) was judged by sign-off and by the project's own scripts, and
+the committed views were written from it.
 
 Outline and layers
 ------------------
@@ -21,28 +22,29 @@ Outline and layers
      - from
    * - die, origin at the lower left corner
      - 1655.64 x 1103.76 um
-     - run 14
+     - run 20, sign-off
    * - core
      - 10.08, 7.56 to 1644.96, 1096.20 um
-     - run 14
+     - run 20, sign-off
    * - signal routing inside the block
      - Metal1 to Metal5
-     - run 14
+     - run 20, sign-off
    * - block supply pins
      - TopMetal1
-     - run 14
+     - run 20, ``make lef-check``
    * - free for the SoC over the block
      - TopMetal2
-     - run 14
+     - run 20, ``make lef-check``
 
-The LEF obstructs Metal1 to TopMetal1 over the whole outline, so route over the block on TopMetal2 only.
+The LEF obstructs Metal1 to Metal5 over the whole outline, and TopMetal1 carries the block's supply stripes, so route
+over the block on TopMetal2 only.
 
 Pins
 ----
 
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the north edge. No pin is on the south edge.
-Positions are pin centres in um from the die's lower left corner, taken from run 14's routed database. Within a span
-the pin placer set the order, so the bits of a bus are not in index order. The LEF gives every pin's exact shape.
+Positions are pin centres in um from the die's lower left corner, taken from the abstract that run 20 wrote. Within a
+span the pin placer set the order, so the bits of a bus are not in index order. The LEF gives every pin's exact shape.
 
 West edge (Metal3), from south to north:
 
@@ -56,15 +58,11 @@ West edge (Metal3), from south to north:
      - ``clk``
    * - 15.54
      - ``rst_n``
-   * - 179.34 to 520.38
+   * - 196.14 to 534.66
      - ``in_data[63:0]``
-   * - 560.70 to 574.98
-     - ``in_hdr[16:0]`` and ``in_hdr[19]``
-   * - 581.70
-     - ``in_valid``
-   * - 582.54
-     - ``in_ready``
-   * - 654.78 to 655.62
+   * - 535.50 to 551.46
+     - ``in_hdr[16:0]`` and ``in_hdr[19]``, with ``in_valid`` (545.58) and ``in_ready`` (546.42) among them
+   * - 554.82 to 555.66
      - ``in_hdr[18:17]``
 
 East edge (Metal3), from south to north:
@@ -77,14 +75,14 @@ East edge (Metal3), from south to north:
      - pins
    * - 325.50 to 326.34
      - ``wr_addr[1:0]``, which are always 0
-   * - 561.54
+   * - 522.06
      - ``wr_ready``
-   * - 663.18
+   * - 623.70
      - ``wr_valid``
-   * - 683.34 to 755.58
-     - ``wr_data[31:0]``, with ``wr_addr[10:8]`` among them
-   * - 756.42 to 778.26
-     - ``wr_addr[31:11]`` and ``wr_addr[7:2]``
+   * - 683.34 to 759.78
+     - ``wr_data[31:0]`` except ``wr_data[18]``, with ``wr_addr[10:2]`` among them
+   * - 760.62 to 778.26
+     - ``wr_addr[31:11]``, with ``wr_data[18]`` (763.98)
 
 North edge (Metal2), from west to east:
 
@@ -94,23 +92,27 @@ North edge (Metal2), from west to east:
 
    * - x (um)
      - pins
-   * - 50.40 to 61.92
-     - ``scan_out[11]``, ``apb_presetn``, ``test_mode``, ``scan_in[11]``
-   * - 67.68 to 305.76
-     - ``apb_pwdata`` and ``apb_prdata`` bits, with ``scan_in[0]`` (128.16), ``scan_out[0]`` (142.56), ``scan_in[1]``
-       (237.60), ``scan_in[2]`` (250.08) and ``scan_out[1]`` (255.84)
-   * - 306.72 to 316.32
-     - ``apb_pslverr``, ``apb_pwrite``, ``apb_pready``, ``apb_penable``, ``apb_psel``
-   * - 317.28 to 342.24
+   * - 50.40 to 149.28
+     - ``apb_pwdata`` and ``apb_prdata`` bits, with ``scan_in[11]`` (53.28), ``scan_out[0]`` (54.24),
+       ``apb_presetn`` (114.72), ``scan_in[0]`` (120.48), ``test_mode`` (121.44), ``scan_in[1]`` (129.12) and
+       ``scan_out[1]`` (145.44)
+   * - 150.24
+     - ``scan_out[11]``
+   * - 188.64 to 277.92
+     - ``apb_pwdata`` and ``apb_prdata`` bits, with ``scan_out[2]`` (240.48) and ``scan_in[2]`` (261.60)
+   * - 283.68 to 293.28
+     - ``apb_pwrite``, ``apb_prdata[16]``, ``apb_pslverr``, ``apb_psel``, ``apb_penable``, ``apb_pready``
+   * - 299.04 to 342.24
+     - ``apb_pwdata`` and ``apb_prdata`` bits, with ``scan_in[3]`` (333.60) and ``apb_paddr[3:2]`` (334.56 and
+       335.52)
+   * - 361.44 to 470.88
      - ``apb_pwdata`` and ``apb_prdata`` bits
-   * - 351.84 to 363.36
-     - ``apb_paddr[11:2]``, with ``scan_in[3]`` (354.72)
-   * - 365.28 to 439.20
-     - ``scan_out[2]`` (365.28), then ``apb_pwdata`` and ``apb_prdata`` bits
-   * - 492.96
-     - ``scan_out[3]``
-   * - 517.92 to 534.24
-     - ``scan_en``, ``scan_in[4]``, ``apb_paddr[0]``, ``apb_pclk`` (520.80), ``apb_paddr[1]``, ``scan_in[10:5]`` and
+   * - 480.48
+     - ``scan_in[4]``
+   * - 487.20 to 507.36
+     - ``apb_paddr[11:4]``, with ``apb_pwdata`` bits and ``scan_out[3]`` (490.08)
+   * - 514.08 to 534.24
+     - ``scan_en``, ``apb_pwdata`` bits, ``apb_pclk`` (519.84), ``apb_paddr[1:0]``, ``scan_in[10:5]`` and
        ``scan_out[10:4]``
 
 Views
@@ -118,7 +120,7 @@ Views
 
 ``make views`` writes the hand-off views under ``build/views/``, and ``make run-views VIEWS_SOURCE=FOLDER`` writes
 them from a routed database that is already built. The abstract, the timing models and the constraints are also
-committed under ``views/``. Those copies come from the routed database of run 14 before its ECO round.
+committed under ``views/``. Those copies were written by run 20 from its ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -167,41 +169,59 @@ extraction and 5% derates.
      - from
    * - ``clk``
      - slow
-     - 2.193 ns
-     - 2.756 ns
-     - run 14, sign-off
+     - 1.769 ns
+     - 1.556 ns
+     - run 20, sign-off
    * - ``clk``
      - fast
-     - 0.985 ns
-     - 1.384 ns
-     - run 14, sign-off
+     - 0.801 ns
+     - 0.904 ns
+     - run 20, sign-off
    * - ``apb_pclk``
      - slow
-     - 0.737 ns
-     - 0.718 ns
-     - run 14, sign-off
+     - 0.829 ns
+     - 0.695 ns
+     - run 20, sign-off
    * - ``apb_pclk``
      - fast
-     - 0.323 ns
-     - 0.310 ns
-     - run 14, sign-off
+     - 0.364 ns
+     - 0.302 ns
+     - run 20, sign-off
 
 The specification caps the ``clk`` tree at 2.7 ns of insertion and 0.6 ns of skew at the slow corner, measured with
-the late derate at every flop and SRAM clock pin. The project's clock check (``make clock-check``) measures this:
+the late derate at every flop and SRAM clock pin. The project's clock check (``make clock-check``) measures this,
+together with the three parts of the tree against the budgets of *Bukoba-DRW floorplan*, section *Clock plan*:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 16 20 30
 
    * - figure at the slow corner
      - value
+     - limit or budget
      - from
    * - latest ``clk`` arrival
-     - 2.826 ns
-     - run 14, ``make clock-check``
+     - 2.035 ns
+     - 2.7 ns
+     - run 20, ``make clock-check``
    * - skew
-     - 0.713 ns
-     - run 14, ``make clock-check``
+     - 0.411 ns
+     - 0.6 ns
+     - run 20, ``make clock-check``
+   * - trunk, from the pin to the taps
+     - 0.737 ns
+     - 0.8 ns
+     - run 20, ``make clock-check``
+   * - taps
+     - 0.450 ns
+     - 0.5 ns
+     - run 20, ``make clock-check``
+   * - leaves, to the flop and SRAM clock pins
+     - 0.960 ns
+     - 1.0 ns
+     - run 20, ``make clock-check``
+
+Run 20 ran the check on its ECO database with the flow's own extraction of that database.
 
 Port budgets
 ------------
@@ -286,7 +306,8 @@ core reset are in *Bukoba-DRW interface*, section *Resets*.
 The block's own constraints put each port delay on the clock arrival at the register nearest the mean arrival of the
 block's registers. The hand-off constraints give that arrival as two numbers for each clock, the early and the late
 arrival with the 5% derates, and count every ``-max`` delay from the late one and every ``-min`` delay from the early
-one. ``make port-timing`` times the flat block with both forms and finds the port slacks equal within 0.4 ps.
+one. ``make port-timing`` times the flat block with both forms, and in run 20 it found the port slacks equal within
+0.1 ps in both modes at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -300,22 +321,21 @@ one. ``make port-timing`` times the flat block with both forms and finds the por
      - early
      - late
    * - slow
-     - 2.1934 ns
-     - 2.0836 ns
-     - 2.3029 ns
-     - 0.7367 ns
-     - 0.6999 ns
-     - 0.7736 ns
+     - 1.7691 ns
+     - 1.6806 ns
+     - 1.8575 ns
+     - 0.8291 ns
+     - 0.7877 ns
+     - 0.8706 ns
    * - fast
-     - 0.9852 ns
-     - 0.9360 ns
-     - 1.0345 ns
-     - 0.3226 ns
-     - 0.3064 ns
-     - 0.3387 ns
+     - 0.8008 ns
+     - 0.7608 ns
+     - 0.8408 ns
+     - 0.3644 ns
+     - 0.3462 ns
+     - 0.3827 ns
 
-These figures come from ``make run-views`` on the routed database of run 14 and stand in the header of each
-constraint file.
+These figures stand in the header of each constraint file that run 20 wrote from its ECO database.
 
 Timing models
 -------------
@@ -335,15 +355,15 @@ the earliest for hold. Only ``in_ready``, the AND of two registers, has them.
      - slow
      - fast
    * - ``clk``, earliest and latest rise
-     - 1.9776 ns, 2.7026 ns
-     - 0.8802 ns, 1.3651 ns
+     - 1.50217 ns, 1.90644 ns
+     - 0.68197 ns, 0.88496 ns
    * - ``apb_pclk``, earliest and latest rise
-     - 0.5996 ns, 0.6343 ns
-     - 0.2745 ns, 0.2977 ns
+     - 0.56918 ns, 0.72025 ns
+     - 0.26447 ns, 0.33575 ns
 
-``make port-timing`` compares every arc with the flat block at the same corner. On run 18's ECO database all 520
-arcs at each corner agree within 3.1 ps (the test's tolerance is 10 ps). The clock tree path figures above are still
-run 14's and are renewed from the signed-off database.
+The figures are those of the models that run 20 wrote. ``make port-timing`` compares every arc with the flat block at
+the same corner. On run 20's ECO database all 520 arcs at each corner agree within 3.6 ps at slow and 3.1 ps at fast
+(the test's tolerance is 10 ps).
 
 Power
 -----
@@ -356,7 +376,7 @@ cross the stripes.
 The specification's static IR drop limit of 3% per rail covers the block and the SoC grid together, because their
 drops add. The block's
 own drop was computed with ideal supplies at its TopMetal1 pins, at 1.2 V and with the power of the bench workload
-(57.94 mW at the typical corner, run 14). The rest of the 3% is left to your grid up to those pins.
+(55.04 mW at the typical corner, run 20). The rest of the 3% is left to your grid up to those pins.
 
 .. list-table::
    :header-rows: 1
@@ -367,13 +387,13 @@ own drop was computed with ideal supplies at its TopMetal1 pins, at 1.2 V and wi
      - left to the SoC
      - from
    * - ``VDD``
-     - 0.19% (2.26 mV)
-     - 2.81% (33.7 mV)
-     - run 14, sign-off
-   * - ``VSS``
      - 0.10% (1.23 mV)
      - 2.90% (34.8 mV)
-     - run 14, sign-off
+     - run 20, sign-off
+   * - ``VSS``
+     - 0.10% (1.26 mV)
+     - 2.90% (34.7 mV)
+     - run 20, sign-off
 
 Test
 ----
@@ -391,14 +411,18 @@ one clock only, with no lock-up latch.
      - clock
      - flops each
      - from
-   * - 0 to 10
+   * - 0 to 4 and 6 to 9
      - ``clk``
-     - 467
-     - run 14, ``make scan-sim``
+     - 472
+     - run 20, ``make scan-sim``
+   * - 5 and 10
+     - ``clk``
+     - 473
+     - run 20, ``make scan-sim``
    * - 11
      - ``apb_pclk``
      - 472
-     - run 14, ``make scan-sim``
+     - run 20, ``make scan-sim``
 
-A load therefore takes 472 shift cycles. ``scan_en`` and ``test_mode`` are timed against ``clk``, so their paths to
+A load therefore takes 473 shift cycles. ``scan_en`` and ``test_mode`` are timed against ``clk``, so their paths to
 the ``apb_pclk`` registers cross clock domains. Change them while both clocks are stopped.

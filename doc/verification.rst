@@ -185,8 +185,9 @@ reset that may have taken the commit away. After an APB reset it programs every 
 To see a check fail, run ``+test=cases +model_only`` on a copy of a case with one word of ``writes.hex`` changed,
 using ``+case_root``. The run ends with ``BENCH FAIL`` and names the word. Sign-off does the same with its ``faults``
 check, which applies ``tests/faults/wrong_reference_word.patch`` (one bit of one reference word of ``frame_1x1``) and
-expects the bench to fail. The whole sign-off run of run 14 ran it, and the check passed: ``test=cases`` ended with
-``BENCH FAIL`` at luma line 0, word 1 of ``frame_1x1``.
+expects the bench to fail. Runs 19 and 20 ran it in their whole sign-off runs, and the check passed in both. In run
+20, ``test=cases`` ended with ``BENCH FAIL`` at luma line 0, word 1 of ``frame_1x1`` (reference word 46718052, model
+46718152).
 
 LANES = 2
 ~~~~~~~~~
@@ -383,8 +384,9 @@ only when the check refuses that input for the expected reason.
 
 The default databases are those of the flow under ``build/flow/results/ihp-sg13g2/drw/base``. Work files go to
 ``build/scripts``. ``make test`` runs the scan targets on ``3_3_place_gp.odb``. ``make signoff`` runs ``scan-sim``
-on the final database, and ``lef-check`` and ``port-timing`` with their bad inputs on the views that it writes, since
-CI builds no routed database.
+and ``clock-check`` on the final database (``clock-check`` with that database's SPEF) and ``xcheck`` on the RTL. It
+also runs ``lef-check`` and ``port-timing`` with their bad inputs on the views that it writes, since CI builds no
+routed database.
 
 Scan shift and capture simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -423,8 +425,9 @@ same word in both netlists, and a different word from the other macros. The macr
 compared between the netlists instead: ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_DLY`` and ``A_BIST_EN`` always, the address when the macro
 is enabled, and the data and mask on a write. No read after a write within the macro is modelled.
 
-These are the figures of ``make scan-sim`` on the final database of run 14. The placed database ``3_3_place_gp.odb``
-of the same run gave the same figures.
+These are the figures of ``scan-sim`` on run 20's ECO database, as ``make signoff`` ran it. The run time is run 14's,
+since run 20 printed none. In run 14 the placed database ``3_3_place_gp.odb`` gave the same figures as that run's
+final database.
 
 .. list-table::
    :header-rows: 1
@@ -433,14 +436,14 @@ of the same run gave the same figures.
    * - item
      - result
    * - chains
-     - 11 of 467 flops on ``clk``, 1 of 472 on ``apb_pclk``, every one shifts
+     - 9 of 472 flops and 2 of 473 (chains 5 and 10) on ``clk``, 1 of 472 on ``apb_pclk``, every one shifts
    * - flops compared in each of the 64 captures
-     - 5,609, none wrong
+     - 5,666, none wrong
    * - flops that changed in at least one capture
-     - 3,441 (61%)
+     - 3,918 (69%)
    * - SRAM capture edges compared
-     - 512, of which 121 enabled and 68 writes, none wrong
-   * - run time
+     - 512, of which 89 enabled and 42 writes, none wrong
+   * - run time (run 14)
      - about 75 s, nearly all of it the Verilator build of both netlists
 
 ``scan_capture_bad_gate.py`` takes the first flop from the 101st of chain 2 whose ``D`` pin is driven, through
@@ -496,8 +499,8 @@ case's picture, written once in that picture, and a picture that is not abandone
      - ``STATUS.CORE_READY`` reads 0 in the reset. Every register keeps its programmed value.
      - The core finishes the current picture and writes every word of it. The next picture waits for a commit.
 
-In every register check, ``STATUS`` must also show ``CORE_READY`` at 1 and ``COMMIT`` at 0. On the RTL of this
-checkout, ``make xcheck`` checks 2,440 ``clk`` and 886 ``apb_pclk`` edges, and every check passes.
+In every register check, ``STATUS`` must also show ``CORE_READY`` at 1 and ``COMMIT`` at 0. In run 20, ``xcheck``
+checked 2,440 ``clk`` and 886 ``apb_pclk`` edges with no unknown output and no wrong request, and every check passed.
 
 ``xcheck_missing_reset.patch`` gives an unknown ``wr_valid`` from the first edges on, so ``xcheck-case`` expects that
 report. ``xcheck_input_on_apb_reset.patch`` leaves ``in_ready`` high for one edge into a core reset that meets a
@@ -538,6 +541,11 @@ the write port. The check also fails when ``clk`` reaches a pin that is neither 
 clock pin is not on the tree. Antenna diodes on clock nets are counted and printed, and count neither as foreign pins
 nor towards the fanout.
 
+In run 20, on the ECO database with its own SPEF, every item passed. ``clk`` reached 5,194 flops and 8 SRAM clock pins
+through 2,066 buffers, with no foreign pin and a widest clock net of 8 pins. The 114 input port registers lay from
+-0.217 to +0.161 ns of the mean arrival of 1.846 ns, and the 65 output port registers from -0.178 to +0.116 ns. The
+insertion and skew are given in *Integrating Bukoba-DRW*, section *Views*.
+
 Abstract check
 ~~~~~~~~~~~~~~
 
@@ -555,7 +563,10 @@ drawing layers from the platform's stream map (``sg13g2.map``) and the ports fro
 * each metal layer that the layout uses is covered by its obstructions and pins, and a layer that it leaves empty has
   no obstruction.
 
-It takes about 2 s.
+It takes about 2 s. In run 20 it passed on the views, with 88 pins on the west edge, 66 on the east edge and 109 on
+the north edge, and with 66 TopMetal1 shapes each for ``VDD`` and ``VSS``. ``lef-check-case`` passed, since the check
+refused the bad abstract on four items (the moved pin on its edge and in the layout, and the TopMetal2 obstruction
+twice).
 
 Port timing of the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -583,9 +594,10 @@ arrivals to 0.1 ps.
 Every session writes a report that starts with its side and corner and ends with ``end``. A report that is missing,
 cut short or has a line that does not parse fails the test. Both corners take about 3.5 minutes.
 
-Results on the routed database of run 14, from ``make run-views`` and ``make port-timing``. The test compared 520
-arcs at each corner, and the hand-off constraints gave the port slacks of the block's own within 0.4 ps at slow and
-0.1 ps at fast.
+Results on run 20's ECO database, from the ``port-timing`` run of ``make signoff`` on the views that it wrote. The test
+compared 520 arcs at each corner and passed. The widest difference was 3.6 ps at slow and 3.1 ps at fast, both at
+``scan_out[6]`` (clock to output). The hand-off constraints gave the port slacks of the block's own within 0.1 ps in
+both modes at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -597,35 +609,60 @@ arcs at each corner, and the hand-off constraints gave the port slacks of the bl
      - fast, flat
      - fast, model
    * - ``clk`` clock tree, earliest
-     - 1.9776
-     - 1.9776
-     - 0.8802
-     - 0.8802
+     - 1.5022
+     - 1.5022
+     - 0.6820
+     - 0.6820
    * - ``clk`` clock tree, latest
-     - 2.7026
-     - 2.7026
-     - 1.3651
-     - 1.3651
+     - 1.9064
+     - 1.9064
+     - 0.8850
+     - 0.8850
    * - ``in_valid`` setup
-     - 0.8536
-     - 0.8536
-     - 0.1887
-     - 0.1888
+     - 1.5938
+     - 1.5938
+     - 0.4101
+     - 0.4101
    * - ``in_valid`` hold
-     - 1.0814
-     - 1.0813
-     - 0.5584
-     - 0.5583
+     - 0.8626
+     - 0.8625
+     - 0.4762
+     - 0.4762
    * - ``wr_valid`` latest arrival
-     - 3.7494
-     - 3.7493
-     - 1.5004
-     - 1.5003
+     - 2.6098
+     - 2.6098
+     - 1.0898
+     - 1.0896
    * - ``wr_valid`` earliest arrival
-     - 3.6175
-     - 3.6175
-     - 1.4539
-     - 1.4538
+     - 2.5536
+     - 2.5536
+     - 1.0712
+     - 1.0710
+   * - ``in_ready`` latest arrival
+     - 3.2039
+     - 3.2036
+     - 1.3475
+     - 1.3471
+   * - ``in_ready`` earliest arrival
+     - 2.5683
+     - 2.5682
+     - 1.0812
+     - 1.0809
+
+The first models, written from the routed database of run 14 with ``make run-views`` and compared with
+``make port-timing``, failed the test at both corners. Every arc agreed within 3.8 ps except at the three ports below
+and at ``in_hdr[17]``, which behaved like ``in_hdr[18]``. The hand-off constraints then agreed with the block's own
+within 0.4 ps at slow and 0.1 ps at fast.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - arc in run 14 (ns)
+     - slow, flat
+     - slow, model
+     - fast, flat
+     - fast, model
    * - ``in_ready`` earliest arrival (FAIL)
      - 2.8932
      - 3.1166
@@ -642,22 +679,19 @@ arcs at each corner, and the hand-off constraints gave the port slacks of the bl
      - 0.6229
      - 0.6147
 
-Apart from these three ports and ``in_hdr[17]``, which behaves like ``in_hdr[18]``, every arc agrees within 3.8 ps.
-
-With those models the test failed at both corners. The cause of each miss was then found and fixed in the view
-writer. A model gives each output only its latest clock-to-output, and ``in_ready`` is the AND of two registers, so
-its earliest arrival was missing; ``flow/model_arcs.py`` now adds early arcs taken from the flat block. The long input
-nets failed because the model was written with an ideal edge at the pin, which gave each net its whole Elmore delay
-and slew degradation. The model is now written with the specified driver on each data input, and the driver's delay
-into the lumped pin is taken back out of the checks. On run 18's ECO database the test passes at both corners: 520
-arcs each, widest 3.1 ps apart (``scan_out[6]``, clock to output), with ``in_ready``'s earliest arrival within
-0.5 ps. The correction holds for ``sg13g2_buf_4`` as the driver, the one that the specification gives.
+The cause of each miss was then found and fixed in the view writer. A model gives each output only its latest
+clock-to-output, and ``in_ready`` is the AND of two registers, so its earliest arrival was missing.
+``flow/model_arcs.py`` now adds early arcs taken from the flat block. The long input nets failed because the model
+was written with an ideal edge at the pin, which gave each net its whole Elmore delay and slew degradation. The model
+is now written with the specified driver on each data input, and the driver's delay into the lumped pin is taken back
+out of the checks. The test has passed at both corners since run 18's ECO database, and the figures of run 20 are
+given above. The correction holds for ``sg13g2_buf_4`` as the driver, the one that the specification gives.
 
 Not covered by these scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Fault coverage of the scan patterns. The capture test compares 64 random patterns against the synthesized netlist,
-  and 39% of the flops never change in them. Which enables hold them has not been analysed.
+  and in run 20, 31% of the flops never changed in them. Which enables hold them has not been analysed.
 * Capture in any other order than one ``clk`` edge followed by one ``apb_pclk`` edge, capture with ``test_mode`` at 0,
   and any delay. Both netlists are simulated with zero delays and the same cell models, so a fault in a model is not
   seen.

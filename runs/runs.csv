@@ -23,3 +23,4 @@ clean checkout with the ECO in the router's session,16_clean_checkout_eco_in_rou
 ECO with its own extraction session (working build),17_eco_extraction_and_sizing,sign-off on the ECO database,32885,682572,60.6,-0.019,-0.028,+0.008 (fast),0,0
 gate moves and ECO at sign-off corners (working build),18_gate_moves_and_eco_at_signoff_corners,sign-off groups slack clocks electrical routing on the ECO database,,,,+0.027,0.000,-0.027 (fast),0,not run
 clean checkout of the ECO changes,19_clean_checkout_and_clock_net_names,sign-off on the ECO database,32973,684392,60.7,-0.008,-0.008,+0.014 (fast),0,0
+clean checkout with clock nets renamed after the tree,20_clock_net_names_closed,sign-off on the ECO database,33093,685555,60.8,+0.082,0.000,+0.066 (fast),0,0
