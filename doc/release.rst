@@ -1,0 +1,155 @@
+Bukoba-DRW release 1.0
+======================
+
+Release 1.0 of ``drw`` is commit ``ed3b631``. It is the flat block of the reference writer in IHP SG13G2 at
+137.5 MHz, with eight 256x32 single-port SRAMs and four filter lanes in each direction (``LANES = 4``).
+
+The release run, run 21, is ``make signoff`` on a clean checkout of that commit, with an empty build folder and 8
+threads. It built the block from RTL to GDS, ran the ECO round on the routed database and wrote the views, which are
+equal byte for byte to the committed ones. It then ran the project's own scripts on the ECO database, and each
+passed: the scan shift and capture simulation on the final netlist, the four-state reset check, the clock check on the
+routed SPEF, the abstract check and the port timing of the models, each also refusing its bad input.
+
+Its sign-off step had been given ``--record`` and ``--release`` together, which ``signoff`` refuses ("CI and releases
+compare figures with the record; write it in a run of your own"). The same build was therefore judged in two runs on
+the same checkout: a run with ``--record`` of the checks that carry the recorded figures, which renewed
+``runs/signoff.csv`` (commit ``d0c1738``), and then the whole ``signoff run signoff/drw.toml -D stage=eco --release``,
+which ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS drw: 32 passed; not applicable: frozen, levels
+
+Between ``ed3b631`` and ``d0c1738`` only documents and run records changed. Run 20, the same flow on commit
+``99c80c0``, whose views were committed as ``ed3b631``, gave the same figures.
+
+Views
+-----
+
+The small views are committed under ``views/``, and sign-off's ``rebuilt`` check found them equal to the ones that
+run 21 wrote. The others are built by ``make views`` (or ``make run-views`` on a routed database) under
+``build/views/``. *Integrating Bukoba-DRW* describes each view and how to use it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - view
+     - committed
+     - content
+   * - ``drw.lef``
+     - yes
+     - abstract, pins on the edges, supply pins on TopMetal1, TopMetal2 free
+   * - ``drw_slow.lib``, ``drw_fast.lib``
+     - yes
+     - timing models at 1.08 V, 125 C and at 1.32 V, -40 C, with the clock latency and the port arcs
+   * - ``drw_func_slow.sdc``, ``drw_func_fast.sdc``, ``drw_shift_slow.sdc``, ``drw_shift_fast.sdc``
+     - yes
+     - constraints by mode and corner with plain values
+   * - ``drw.gds``
+     - no
+     - layout with the cells and SRAMs merged
+   * - ``drw.v``
+     - no
+     - final netlist with scan
+   * - ``drw_slow.spef``, ``drw_fast.spef``
+     - no
+     - parasitics at the slow and fast RC corners
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - figure
+     - run 21
+   * - setup WNS, functional mode
+     - +0.082 ns at slow, +1.728 ns at typical, +2.623 ns at fast
+   * - setup WNS, shift mode
+     - +0.701 ns at slow
+   * - hold WNS, both modes
+     - +0.066 ns at fast, +0.128 ns at typical, +0.168 ns at slow
+   * - clock insertion and skew of ``clk`` at slow (``make clock-check``)
+     - 2.035 ns and 0.411 ns against 2.7 ns and 0.6 ns
+   * - clock-pin slew at typical
+     - 95.7 ps against 150 ps
+   * - port registers of ``clk`` from the mean arrival
+     - within 0.213 ns, against 0.5 ns
+   * - slew, capacitance and fanout
+     - no pin over
+   * - global route
+     - 27.04% of capacity, no overflow
+   * - DRC, LVS, antennas, router markers
+     - none (DRC on the kit's main deck; sign-off leaves the kit's extra rules out of a release of over 10,000
+       cells, and runs 19 and 20, which ran them, found no marker)
+   * - static IR drop
+     - 0.105% (VSS) and 0.102% (VDD) against 3%
+   * - power on the bench workload at typical
+     - 55.04 mW
+   * - placed cells, without fill
+     - 33,093, with 685,555 um2 of cell area
+   * - utilization of the core
+     - 60.76%
+   * - die
+     - 1655.64 x 1103.76 um
+   * - throughput
+     - 8.000 cycles a block x 4 lanes = 32.0 (limit 32)
+   * - bench, coverage, mutants
+     - 16 of 16 items; 99.24% of lines and 97.31% of branches; 93.3% of drawn mutants and 90.0% of control mutants
+       caught
+   * - port timing of the models
+     - 520 arcs a corner, within 3.6 ps of the flat block at slow and 3.1 ps at fast
+
+Listed misses
+-------------
+
+None. ``signoff/pending`` is empty, and no own check failed.
+
+Not yet run: a plain ``make signoff`` from a clean checkout with the renewed ``runs/signoff.csv``, in which one
+command ends ``SIGNOFF PASS``. Run 21's ``make signoff`` ended in ``SIGNOFF ERROR`` for the pair of options above,
+so its sign-off verdict is the one of the ``--release`` run on the same build.
+
+Known limits
+------------
+
+These are the limits and weaknesses that the project knows of. None of them fails a check.
+
+Design and test:
+
+* Only ``LANES = 4`` is laid out. ``LANES = 2`` runs only in the bench (``make bench-lanes2``), on the RTL.
+* Four surviving mutants (23, 25, 108 and 109) change registers or comparisons that no port shows. They are
+  explained in *Bukoba-DRW verification*, section *Surviving mutants*.
+* The bench accepts a stop of the write requests one or two cycles after ``wr_ready`` falls. The RTL and the
+  interface use two cycles.
+* An APB access held across ``apb_presetn`` completes after the reset. *Bukoba-DRW interface* documents it.
+* The scan capture test compares 64 random patterns with the netlist without scan. It is not a fault-coverage
+  measure, and 31% of the flops never changed in those patterns (run 20).
+* The design has twelve scan chains (eleven on ``clk``, one on ``apb_pclk``) where the plan had nine plus one, to
+  keep the chains within 5% of each other. The specification gives the reason.
+
+Layout and timing:
+
+* The ECO round repairs with margins of 0.05 ns (setup) and 0.07 ns (hold). Its timing matched sign-off within
+  0.011 ns in run 20, after the clock nets were renamed apart from their buffers (run 19's record gives the cause).
+* The smallest hold slack is +0.066 ns at fast, on a bank capture register to a writer slot's scan input.
+* The enable of one clock gate of the vertical filter (``u_vfilt.u_read_gate.u_cell_core_2/GATE``) sees 2.43 ns of
+  slew at slow, driven by an ``sg13g2_nor3_1`` with 126 fF. It is within that pin's limit of 2.507 ns, and the ECO
+  round sizes only drivers that break a limit.
+* The placement stage's fanout buffers, the scan enable's among them, may use ``sg13g2_buf_1``. The ECO round keeps
+  that size out of its own repairs only.
+* The writer is placed where the placer puts it. Three attempts to hold it beside the east port failed (run 15).
+* Extraction uses the kit's nominal rules, with every capacitance scaled by 1.12 at slow and 0.88 at fast.
+
+Views:
+
+* The input arcs of the models take out the delay of the specified driver, ``sg13g2_buf_4``. With another driver
+  they are off by the difference.
+* The early clock-to-output arcs of ``in_ready`` were compared with the flat block in OpenSTA only.
+* The mean arrival of ``apb_pclk`` that the constraints give (0.829 ns at slow, 0.364 ns at fast) lies above the
+  latest ``apb_pclk`` clock tree path of the models (0.720 ns and 0.336 ns). The cause has not been checked; one
+  candidate is the specified input driver on the clock pin, which sign-off times and the models leave out. The
+  port timing of the models agrees with the flat block within 3.6 ps, so the arcs are consistent with the models'
+  own clock tree paths.
+* No model is written for the typical corner.

@@ -4,18 +4,19 @@ Bukoba-DRW is the reference writer of a low-cost HD set-top decoder. It takes ea
 4:2:0 MPEG-2 picture, decimates it 2:1 in both directions with a separable 6-tap filter that matches the reference
 model bit for bit, and writes the quarter-size result to the frame store as the decoder's only reference picture. It
 is one flat block, `drw`, in IHP SG13G2 at 137.5 MHz, with eight 256x32 single-port SRAMs, four filter lanes in each
-direction and about 35,000 placed cells.
+direction and about 33,000 placed cells.
 
-![drw after routing](runs/drw_route.png)
+![drw after routing: SRAMs, cells and Metal4 to TopMetal1, fill hidden](runs/drw_route.png)
 
-The block is **not signed off**. Closed: the full RTL, with the writer's address pipeline reworked after run 14, its
-bench (including pitches up to 0xFFFC), coverage and mutants; the floorplan with the channels between the banks
-holding only the banks' own registers; scan with capture simulation; setup at every corner in both modes; the clock
-insertion and skew caps and the clock-pin slew limit; routing with no overflow and no router or DRC marker; an ECO
-round that routes only what it changed and keeps the router's patches; LVS; the hand-off views, whose abstract and
-timing models pass their own checks. Open, each in `signoff/pending`: hold at fast on one scan input path
-(-0.027 ns) and one pin over the capacitance limit (315.7 fF against 300 fF), both on run 18's ECO database. No
-clean-checkout `make signoff` has run since run 16; the figures below name their run.
+**Release 1.0 is commit `ed3b631`.** Its release run, run 21, is `make signoff` on a clean checkout of that commit.
+It rebuilt the block from RTL to GDS with the ECO round and the views, which came out equal byte for byte to the
+committed ones, and passed the project's own scripts: the scan simulation, the four-state reset check, the clock check
+on the routed SPEF, the abstract check and the port timing of the models. Its sign-off step had been given `--record`
+and `--release` together, which `signoff` refuses, so the build was judged in two runs of their own on the same
+checkout and build folder: one with `--record` that renewed `runs/signoff.csv` (commit `d0c1738`), and the whole
+`signoff run signoff/drw.toml --release`, which ended `SIGNOFF PASS drw: 32 passed; not applicable: frozen, levels`. `signoff/pending` is empty. Every figure in the
+table below comes from run 21, which repeated run 20 exactly. The release note, *Bukoba-DRW release 1.0*, lists the
+views, the figures and the known limits.
 
 ## Targets and results
 
@@ -25,30 +26,32 @@ slot that advances by one macroblock row, instead of multiplying the line by the
 spread over 1 mm and whose product nets went round the north banks. The write requests at the port are unchanged.
 The specification's section *RTL freeze* gives the details.
 
-Run 16 is `make signoff` on a clean checkout of commit `890a62e`, finished by hand at `b5780af`. Runs 17 and 18
-are working builds of commits `b58d304` and `9462631` through the ECO round. Run 17 was judged by the whole
-`signoff run` on its ECO database; run 18, whose database the committed views come from, by the groups slack,
-clocks, electrical and routing and by the own scripts (`runs/18_gate_moves_and_eco_at_signoff_corners.rst`).
+| target | specification | result (run 21) |
+|---|---|---|
+| core clock at slow (1.08 V, 125 C) with 5% OCV | 7.2727 ns, 220 ps setup uncertainty | setup WNS +0.082 ns at slow, +1.728 ns at typical, +2.623 ns at fast |
+| hold at slow, typical and fast | 50 ps uncertainty | hold WNS +0.066 ns at fast, +0.128 ns at typical, +0.168 ns at slow, in both modes |
+| APB clock and shift mode | 20 ns and 40 ns, 400 ps uncertainty | met; shift-mode setup +0.701 ns at slow |
+| throughput | `block_cycles * lanes` at most 32 | 8.000 x 4 = 32.0 over a whole macroblock row; 16.0 x 2 = 32.0 at `LANES = 2` (`make bench-lanes2`, CI) |
+| outline | die area at most 1,827,430 um2, fixed at RTL freeze | 1655.64 x 1103.76 um die (1,827,429 um2); 60.76% utilization after routing |
+| scan | balanced chains over both domains | 11 chains of 472 or 473 flops on `clk`, 1 of 472 on `apb_pclk`; shift and 64 captures pass on the final netlist (`make scan-sim`) |
+| pins | input west, write port east, APB and scan north, `clk` at the south-west corner | held (`make lef-check`, `make floorplan-check` in CI) |
+| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | held (sign-off's routing check, `make lef-check`) |
+| clock insertion at slow | at most 2.7 ns from the corner pin, skew at most 0.6 ns | 2.035 ns and 0.411 ns on the ECO database's SPEF; trunk 0.737 ns, taps 0.450 ns, leaves 0.960 ns, each within its budget of 0.8, 0.5 and 1.0 ns (`make clock-check`) |
+| clock pins and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | worst clock pin 95.7 ps; `clk` port registers within 0.213 ns of the mean |
+| routing | no overflow, no violation | no global-route overflow (27.04% of capacity); no router marker |
+| slew, capacitance, fanout | the kit's and the constraints' limits | no pin over; worst capacitance 299.1 fF against 300 fF |
+| DRC and LVS | the kit's decks, no waiver | DRC clean (862 KLayout rules), LVS clean |
+| antennas | the kit's rules | none |
+| static IR drop | at most 3% per rail | 0.105% (VSS), 0.102% (VDD) |
+| power | on the bench workload | 55.04 mW at the typical corner, 7.2727 ns |
+| planned size | about 32,000 placed cells | 33,093 cells without fill, 685,555 um2 of cell area |
+| hand-off views | committed views equal a fresh build | `rebuilt` passes on the abstract, both timing models and the four constraint files; port timing of the models within 3.6 ps of the flat block (`make port-timing`) |
 
-| target | specification | result | from |
-|---|---|---|---|
-| core clock at slow (1.08 V, 125 C) with 5% OCV | 7.2727 ns, 220 ps setup uncertainty | WNS +0.027 ns at slow (run 18); run 17 -0.019 ns, run 16 -1.010 ns | run 18 |
-| hold at slow, typical and fast | 50 ps uncertainty | -0.027 ns at fast on `scan_in[1]` to a writer register's scan input, in both modes (open); run 17 +0.008 ns | run 18 |
-| APB clock and shift mode | 20 ns and 40 ns, 400 ps uncertainty | met; shift-mode setup +0.696 ns at slow | run 17 |
-| throughput | `block_cycles * lanes` at most 32 | 8.000 x 4 = 32.0 over a whole macroblock row; 16.0 x 2 = 32.0 at `LANES = 2` | bench `test=workload`, `make bench-lanes2` |
-| outline | die area at most 1,827,430 um2, fixed at RTL freeze | 1655.64 x 1103.76 um die (1,827,430 um2), 53.26% at the floorplan with the reworked writer | run 04, `make floorplan-check` |
-| scan | balanced chains over both domains | 11 chains of 472 or 473 flops on `clk`, 1 of 472 on `apb_pclk`; shift and 64 captures pass on the final netlist | `make floorplan-check`, `make scan-sim` (run 17) |
-| pins | input west, write port east, APB and scan north, `clk` at the south-west corner | held by `make floorplan-check` and `make lef-check` | CI, run 16 |
-| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | held by `make floorplan-check`, `make lef-check` and sign-off's routing check | CI, run 16 |
-| clock insertion at slow | at most 2.7 ns from the corner pin, skew at most 0.6 ns | 2.060 ns and 0.432 ns with the ECO database's SPEF; trunk 0.739 ns, taps 0.453 ns, leaves 0.953 ns, each within its budget; output port registers within -0.179/+0.114 ns of the mean | run 18, `make clock-check` |
-| clock pins and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | met (run 17 had 2 pins at 392.8 ps, from a clock gate left 420 um from its register) | run 18 |
-| routing | no overflow, no violation | no overflow (27.05% of capacity); the router's checker finds no marker on the ECO database | run 18 |
-| slew, capacitance, fanout | the kit's and the constraints' limits | one pin over: `_39733_/Y` 315.7 fF against 300 fF at slow (open) | run 18 |
-| DRC and LVS | the kit's decks, no waiver | DRC and LVS clean on the ECO database | run 17 (not rerun on run 18) |
-| antennas | the kit's rules | none after the ECO round's antenna rounds | run 18 |
-| static IR drop | at most 3% per rail | 0.10% | run 17 |
-| power | on the bench workload | 54.91 mW at 7.2727 ns | run 17 |
-| planned size | about 32,000 placed cells | 32,885 cells (without fill), 682,572 um2 of cell area | run 17 |
+Closed: every target above, each finding of *Design review*, and the hand-off views with their checks. Open:
+nothing in `signoff/pending`. One step is still to be run: a plain `make signoff` from a clean checkout, now that
+`runs/signoff.csv` holds this build's figures, so that one command ends `SIGNOFF PASS`. The known limits, among them
+the weaknesses found by reasoning and the test gaps, are listed in the release note and in *Bukoba-DRW verification*. The run records
+are in `runs/`, one for each run that decided something, and `runs/runs.csv` lists them.
 
 ## Use
 
@@ -59,7 +62,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 |---|---|
 | `make test` | the test command that CI runs: the model's self test, the committed vectors against their generator, the bench, coverage and mutants through `signoff`, the flow through global placement with its gates, `signoff run --early`, the floorplan and scan check, the four-state check and the scan shift simulation, each check also on its bad input |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `final`, `eco`, `views` | the flow by stage; a stage reruns when the content of its inputs changes |
-| `make signoff` | rebuilds the block from a clean build to GDS, the ECO round and the views, and runs `signoff run` whole with the own scripts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds the block from a clean build to GDS, the ECO round and the views, and runs `signoff run` whole with the own scripts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars, which compare the figures with that file, so the two options go in separate runs |
 | `make run-views VIEWS_SOURCE=FOLDER` | writes the hand-off views from the routed database in a results folder, without running the flow |
 | `make scan-sim`, `xcheck`, `clock-check`, `lef-check`, `port-timing` | the project's own sign-off scripts; each has a `-case` target that runs it on a bad input |
 | `make bench-lanes2` | the bench at `LANES = 2`, with its bad input in `bench-lanes2-case` |
@@ -70,7 +73,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 `views/` holds the small views: the abstract `drw.lef`, the timing models `drw_slow.lib` and `drw_fast.lib`, and the
 stand-alone constraints `drw_func_slow.sdc`, `drw_func_fast.sdc`, `drw_shift_slow.sdc` and `drw_shift_fast.sdc`. They
-were written from run 18's ECO database (`build/flow/results/ihp-sg13g2/drw/eco/6_final.odb`). Sign-off compares each of them with the copy that
+were written from run 20's ECO database (`build/flow/results/ihp-sg13g2/drw/eco/6_final.odb`), and run 21 rebuilt them equal. Sign-off compares each of them with the copy that
 `make signoff` writes under `build/views/` (`[[rebuilt]]` in `signoff/drw.toml`), so you commit them again whenever
 the final database changes.
 
@@ -88,4 +91,5 @@ Bukoba-DRW* describes each view.
 - `doc/design_review.rst`: the review of the plan and what covers each finding.
 - `doc/verification.rst`: the bench's runs, the own scripts and the surviving mutants.
 - `doc/integration.rst`: what the SoC needs to place the block.
+- `doc/release.rst`: release 1.0, with its views, figures and known limits.
 - `runs/`: one record for each run that decided something, and `runs/runs.csv`.
