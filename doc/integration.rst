@@ -188,6 +188,11 @@ extraction and 5% derates.
      - 0.302 ns
      - run 20, sign-off
 
+These arrivals count from an ``sg13g2_buf_4`` that drives the clock pin, as the constraints specify for every
+input. Without that driver, the reference registers' late arrival is 0.058 ns (``clk``) and 0.134 ns (``apb_pclk``)
+less at slow, and 0.021 ns and 0.040 ns less at fast (OpenSTA on run 21's ECO database). The timing models leave the
+driver out of their clock tree paths below, and your timer adds the delay of your own clock driver.
+
 The specification caps the ``clk`` tree at 2.7 ns of insertion and 0.6 ns of skew at the slow corner, measured with
 the late derate at every flop and SRAM clock pin. The project's clock check (``make clock-check``) measures this,
 together with the three parts of the tree against the budgets of *Bukoba-DRW floorplan*, section *Clock plan*:

@@ -148,8 +148,11 @@ Views:
   they are off by the difference.
 * The early clock-to-output arcs of ``in_ready`` were compared with the flat block in OpenSTA only.
 * The mean arrival of ``apb_pclk`` that the constraints give (0.829 ns at slow, 0.364 ns at fast) lies above the
-  latest ``apb_pclk`` clock tree path of the models (0.720 ns and 0.336 ns). The cause has not been checked; one
-  candidate is the specified input driver on the clock pin, which sign-off times and the models leave out. The
-  port timing of the models agrees with the flat block within 3.6 ps, so the arcs are consistent with the models'
-  own clock tree paths.
+  latest ``apb_pclk`` clock tree path of the models (0.720 ns and 0.336 ns). The cause is the specified input driver
+  on the clock pin, which the constraints time and the models leave out. An OpenSTA session on run 21's ECO database
+  with the slow constraint file of the views read the arrival at the ``apb_pclk`` reference register
+  (``u_apb_regs.regs[75]``) as 0.882 ns late with the ``set_driving_cell`` line and 0.748 ns without it, 0.134 ns
+  less; at fast (``u_apb_regs.regs[261]``) 0.390 and 0.350 ns, 0.040 ns less. The ``clk`` reference registers lose
+  0.058 ns at slow and 0.021 ns at fast in the same way. The port timing of the models agrees with the flat block
+  within 3.6 ps, so the arcs are consistent with the models' own clock tree paths.
 * No model is written for the typical corner.
