@@ -87,9 +87,9 @@ requirements. Row C1 is a change made after the RTL freeze.
      - The clock insertion budget summed to exactly 2.7 ns before the 5% derate.
      - high
      - The tree is planned at 2.3 ns and the cap is checked with derates.
-     - ``make clock-check`` with the routed SPEF of the ECO database: insertion 2.035 ns and skew 0.411 ns in run 21
-       (2.060 ns and 0.432 ns in run 18), within both caps; trunk 0.737 ns, taps 0.450 ns and leaves 0.960 ns, each
-       within its budget (closed)
+     - ``make clock-check`` with the routed SPEF of the ECO database: insertion 2.035 ns and skew 0.411 ns in runs 21
+       and 22 (2.060 ns and 0.432 ns in run 18), within both caps; trunk 0.737 ns, taps 0.450 ns and leaves 0.960 ns,
+       each within its budget (closed)
    * - R14
      - ``in_ready`` driven from the east edge spent its 4.15 ns on clock latency and 1.5 mm of wire.
      - high

@@ -1,33 +1,36 @@
 Bukoba-DRW release 1.0
 ======================
 
-Release 1.0 of ``drw`` is commit ``ed3b631``. It is the flat block of the reference writer in IHP SG13G2 at
+Release 1.0 of ``drw`` is commit ``bcfb516``. It is the flat block of the reference writer in IHP SG13G2 at
 137.5 MHz, with eight 256x32 single-port SRAMs and four filter lanes in each direction (``LANES = 4``).
 
-The release run, run 21, is ``make signoff`` on a clean checkout of that commit, with an empty build folder and 8
-threads. It built the block from RTL to GDS, ran the ECO round on the routed database and wrote the views, which are
-equal byte for byte to the committed ones. It then ran the project's own scripts on the ECO database, and each
-passed: the scan shift and capture simulation on the final netlist, the four-state reset check, the clock check on the
-routed SPEF, the abstract check and the port timing of the models, each also refusing its bad input.
-
-Its sign-off step had been given ``--record`` and ``--release`` together, which ``signoff`` refuses ("CI and releases
-compare figures with the record; write it in a run of your own"). The same build was therefore judged in two runs on
-the same checkout: a run with ``--record`` of the checks that carry the recorded figures, which renewed
-``runs/signoff.csv`` (commit ``d0c1738``), and then the whole ``signoff run signoff/drw.toml -D stage=eco --release``,
-which ended:
+The release run, run 22, is a plain ``make signoff`` on a clean checkout of that commit, with an empty build folder
+and 8 threads. It built the block from RTL to GDS, ran the ECO round on the routed database and wrote the views, which
+are equal byte for byte to the committed ones. Its sign-off step compared the figures with ``runs/signoff.csv`` and
+ended:
 
 .. code-block:: text
 
    SIGNOFF PASS drw: 32 passed; not applicable: frozen, levels
+   signoff: done on the eco database, failed: none
 
-Between ``ed3b631`` and ``d0c1738`` only documents and run records changed. Run 20, the same flow on commit
-``99c80c0``, whose views were committed as ``ed3b631``, gave the same figures.
+It then ran the project's own scripts on the ECO database, and each passed: the scan shift and capture simulation on
+the final netlist, the four-state reset check, the clock check on the routed SPEF, the abstract check and the port
+timing of the models, each also refusing its bad input. The whole ``signoff run signoff/drw.toml -D stage=eco
+--release`` on the same build then passed as well, with the same 32 checks.
+
+``runs/signoff.csv`` was written with ``--record`` from run 21 (commit ``d0c1738``), a clean-checkout build of
+``ed3b631``. Between ``ed3b631`` and ``bcfb516`` only documents, run records and that file changed, so runs 21 and 22
+stamped the same input digests at every stage and gave the same figures, as did run 20 (``99c80c0``), from whose ECO
+database the views were committed in ``ed3b631``. Run 21's own ``make signoff`` had been given ``--record`` and
+``--release`` together, which ``signoff`` refuses ("CI and releases compare figures with the record; write it in a run
+of your own"); its build was judged by the two separate runs recorded in run 21.
 
 Views
 -----
 
 The small views are committed under ``views/``, and sign-off's ``rebuilt`` check found them equal to the ones that
-run 21 wrote. The others are built by ``make views`` (or ``make run-views`` on a routed database) under
+run 22 wrote. The others are built by ``make views`` (or ``make run-views`` on a routed database) under
 ``build/views/``. *Integrating Bukoba-DRW* describes each view and how to use it.
 
 .. list-table::
@@ -64,7 +67,7 @@ Figures
    :widths: 45 55
 
    * - figure
-     - run 21
+     - run 22
    * - setup WNS, functional mode
      - +0.082 ns at slow, +1.728 ns at typical, +2.623 ns at fast
    * - setup WNS, shift mode
@@ -82,8 +85,8 @@ Figures
    * - global route
      - 27.04% of capacity, no overflow
    * - DRC, LVS, antennas, router markers
-     - none (DRC on the kit's main deck; sign-off leaves the kit's extra rules out of a release of over 10,000
-       cells, and runs 19 and 20, which ran them, found no marker)
+     - none (run 22's ``make signoff`` ran the kit's main deck and its extra rules; its ``--release`` run left
+       the extra rules out, as sign-off does for a release of over 10,000 cells)
    * - static IR drop
      - 0.105% (VSS) and 0.102% (VDD) against 3%
    * - power on the bench workload at typical
@@ -106,10 +109,6 @@ Listed misses
 -------------
 
 None. ``signoff/pending`` is empty, and no own check failed.
-
-Not yet run: a plain ``make signoff`` from a clean checkout with the renewed ``runs/signoff.csv``, in which one
-command ends ``SIGNOFF PASS``. Run 21's ``make signoff`` ended in ``SIGNOFF ERROR`` for the pair of options above,
-so its sign-off verdict is the one of the ``--release`` run on the same build.
 
 Known limits
 ------------

@@ -185,8 +185,8 @@ reset that may have taken the commit away. After an APB reset it programs every 
 To see a check fail, run ``+test=cases +model_only`` on a copy of a case with one word of ``writes.hex`` changed,
 using ``+case_root``. The run ends with ``BENCH FAIL`` and names the word. Sign-off does the same with its ``faults``
 check, which applies ``tests/faults/wrong_reference_word.patch`` (one bit of one reference word of ``frame_1x1``) and
-expects the bench to fail. Runs 19 and 20 ran it in their whole sign-off runs, and so did the release sign-off of run 21; the check passed in
-all three. In run
+expects the bench to fail. Runs 19, 20 and 22 ran it in their whole sign-off runs, and so did the release sign-off runs of runs 21 and 22;
+the check passed in all five. In run
 20, ``test=cases`` ended with ``BENCH FAIL`` at luma line 0, word 1 of ``frame_1x1`` (reference word 46718052, model
 46718152).
 

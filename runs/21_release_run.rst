@@ -72,6 +72,6 @@ The whole run with the release bars passed every check, ``rebuilt`` and ``record
 The DRC of this run left out the kit's extra rules, as sign-off does for a release of this size. Runs 19 and 20
 ran them on the same layout flow and found no marker.
 
-Not run: a plain ``make signoff`` from a clean checkout that ends ``SIGNOFF PASS`` in one command, now that
-``runs/signoff.csv`` holds these figures.
+Not run in this run: a plain ``make signoff`` from a clean checkout that ends ``SIGNOFF PASS`` in one command, now
+that ``runs/signoff.csv`` holds these figures. Run 22 did that on commit ``bcfb516``.
 

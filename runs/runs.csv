@@ -25,3 +25,4 @@ gate moves and ECO at sign-off corners (working build),18_gate_moves_and_eco_at_
 clean checkout of the ECO changes,19_clean_checkout_and_clock_net_names,sign-off on the ECO database,32973,684392,60.7,-0.008,-0.008,+0.014 (fast),0,0
 clean checkout with clock nets renamed after the tree,20_clock_net_names_closed,sign-off on the ECO database,33093,685555,60.8,+0.082,0.000,+0.066 (fast),0,0
 release run of 1.0 (same build as run 20),21_release_run,sign-off with the release bars on the ECO database,33093,685555,60.8,+0.082,0.000,+0.066 (fast),0,0
+plain make signoff from a clean checkout (same build as run 21),22_plain_signoff,sign-off on the ECO database,33093,685555,60.8,+0.082,0.000,+0.066 (fast),0,0

@@ -8,15 +8,15 @@ direction and about 33,000 placed cells.
 
 ![drw after routing: SRAMs, cells and Metal4 to TopMetal1, fill hidden](runs/drw_route.png)
 
-**Release 1.0 is commit `ed3b631`.** Its release run, run 21, is `make signoff` on a clean checkout of that commit.
-It rebuilt the block from RTL to GDS with the ECO round and the views, which came out equal byte for byte to the
-committed ones, and passed the project's own scripts: the scan simulation, the four-state reset check, the clock check
-on the routed SPEF, the abstract check and the port timing of the models. Its sign-off step had been given `--record`
-and `--release` together, which `signoff` refuses, so the build was judged in two runs of their own on the same
-checkout and build folder: one with `--record` that renewed `runs/signoff.csv` (commit `d0c1738`), and the whole
-`signoff run signoff/drw.toml --release`, which ended `SIGNOFF PASS drw: 32 passed; not applicable: frozen, levels`. `signoff/pending` is empty. Every figure in the
-table below comes from run 21, which repeated run 20 exactly. The release note, *Bukoba-DRW release 1.0*, lists the
-views, the figures and the known limits.
+**Release 1.0 is commit `bcfb516`.** Its release run, run 22, is a plain `make signoff` on a clean checkout of that
+commit. It rebuilt the block from RTL to GDS with the ECO round and the views, which came out equal byte for byte to
+the committed ones, ended `SIGNOFF PASS drw: 32 passed; not applicable: frozen, levels` with the figures compared
+against `runs/signoff.csv`, and passed the project's own scripts: the scan simulation, the four-state reset check, the
+clock check on the routed SPEF, the abstract check and the port timing of the models. The whole `signoff run
+signoff/drw.toml --release` on the same build passed too. `runs/signoff.csv` was written with `--record` from run 21,
+a clean-checkout build of `ed3b631`; since then only documents and run records changed, and runs 20, 21 and 22 gave
+the same figures. `signoff/pending` is empty. Every figure in the table below comes from run 22. The release note,
+*Bukoba-DRW release 1.0*, lists the views, the figures and the known limits.
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ slot that advances by one macroblock row, instead of multiplying the line by the
 spread over 1 mm and whose product nets went round the north banks. The write requests at the port are unchanged.
 The specification's section *RTL freeze* gives the details.
 
-| target | specification | result (run 21) |
+| target | specification | result (run 22) |
 |---|---|---|
 | core clock at slow (1.08 V, 125 C) with 5% OCV | 7.2727 ns, 220 ps setup uncertainty | setup WNS +0.082 ns at slow, +1.728 ns at typical, +2.623 ns at fast |
 | hold at slow, typical and fast | 50 ps uncertainty | hold WNS +0.066 ns at fast, +0.128 ns at typical, +0.168 ns at slow, in both modes |
@@ -48,10 +48,9 @@ The specification's section *RTL freeze* gives the details.
 | hand-off views | committed views equal a fresh build | `rebuilt` passes on the abstract, both timing models and the four constraint files; port timing of the models within 3.6 ps of the flat block (`make port-timing`) |
 
 Closed: every target above, each finding of *Design review*, and the hand-off views with their checks. Open:
-nothing in `signoff/pending`. One step is still to be run: a plain `make signoff` from a clean checkout, now that
-`runs/signoff.csv` holds this build's figures, so that one command ends `SIGNOFF PASS`. The known limits, among them
-the weaknesses found by reasoning and the test gaps, are listed in the release note and in *Bukoba-DRW verification*. The run records
-are in `runs/`, one for each run that decided something, and `runs/runs.csv` lists them.
+nothing in `signoff/pending`, and no listed miss. The known limits, among them the weaknesses found by reasoning and
+the test gaps, are listed in the release note and in *Bukoba-DRW verification*. The run records are in `runs/`, one
+for each run that decided something, and `runs/runs.csv` lists them.
 
 ## Use
 
@@ -73,7 +72,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 `views/` holds the small views: the abstract `drw.lef`, the timing models `drw_slow.lib` and `drw_fast.lib`, and the
 stand-alone constraints `drw_func_slow.sdc`, `drw_func_fast.sdc`, `drw_shift_slow.sdc` and `drw_shift_fast.sdc`. They
-were written from run 20's ECO database (`build/flow/results/ihp-sg13g2/drw/eco/6_final.odb`), and run 21 rebuilt them equal. Sign-off compares each of them with the copy that
+were written from run 20's ECO database (`build/flow/results/ihp-sg13g2/drw/eco/6_final.odb`), and runs 21 and 22
+rebuilt them equal. Sign-off compares each of them with the copy that
 `make signoff` writes under `build/views/` (`[[rebuilt]]` in `signoff/drw.toml`), so you commit them again whenever
 the final database changes.
 
