@@ -119,4 +119,16 @@ output folder of its own, passed every check:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS drw: 32 passed; not applicable: frozen, levels
 
+Record
+------
+
+``signoff run signoff/drw.toml -D stage=eco -j 8 --only design,bench,size,placement,goals,exceptions,constrained,sdc,slack,power,routing --record``
+on the same build, with an output folder of its own, wrote ``runs/signoff.csv`` again from this run. The file came out
+equal byte for byte to the committed one from run 21:
+
+.. code-block:: text
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PARTIAL drw (not signed off): 11 passed; not applicable: record; not run: ...
+
 Commit ``bcfb516`` is release 1.0, and this run is its release run.
