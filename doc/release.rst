@@ -20,7 +20,7 @@ timing of the models, each also refusing its bad input. The whole ``signoff run 
 --release`` on the same build then passed as well, with the same 32 checks.
 
 ``runs/signoff.csv`` was written with ``--record`` from run 21 (commit ``d0c1738``), a clean-checkout build of
-``ed3b631``. Between ``ed3b631`` and ``bcfb516`` only documents, run records and that file changed, so runs 21 and 22
+``ed3b631``, and written again from run 22's build after its release run, equal byte for byte. Between ``ed3b631`` and ``bcfb516`` only documents, run records and that file changed, so runs 21 and 22
 stamped the same input digests at every stage and gave the same figures, as did run 20 (``99c80c0``), from whose ECO
 database the views were committed in ``ed3b631``. Run 21's own ``make signoff`` had been given ``--record`` and
 ``--release`` together, which ``signoff`` refuses ("CI and releases compare figures with the record; write it in a run

@@ -14,7 +14,7 @@ the committed ones, ended `SIGNOFF PASS drw: 32 passed; not applicable: frozen, 
 against `runs/signoff.csv`, and passed the project's own scripts: the scan simulation, the four-state reset check, the
 clock check on the routed SPEF, the abstract check and the port timing of the models. The whole `signoff run
 signoff/drw.toml --release` on the same build passed too. `runs/signoff.csv` was written with `--record` from run 21,
-a clean-checkout build of `ed3b631`; since then only documents and run records changed, and runs 20, 21 and 22 gave
+a clean-checkout build of `ed3b631`, and again from run 22's build, equal byte for byte; since then only documents and run records changed, and runs 20, 21 and 22 gave
 the same figures. `signoff/pending` is empty. Every figure in the table below comes from run 22. The release note,
 *Bukoba-DRW release 1.0*, lists the views, the figures and the known limits.
 
