@@ -27,5 +27,6 @@ function:
 
 # the test command of the README, as CI runs it
 test: model-test cases function ci xcheck xcheck-case xcheck-reset-case bench-lanes2 bench-lanes2-case
-	$(MAKE) --no-print-directory scan-sim scan-sim-case scan-capture-case SCAN_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
+	$(MAKE) --no-print-directory scan-sim scan-sim-case scan-capture-case scan-constants-case scan-spare-case \
+	  SCAN_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
 	  SCAN_REFERENCE=$(FLOW_RESULTS)/1_2_yosys.v

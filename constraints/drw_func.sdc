@@ -25,6 +25,13 @@ set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {wr_valid wr_addr[*] wr_data[*]}]
 set_max_fanout 8 [current_design]
 
+# transition limits
+# Data pins stay within 1.0 ns at every corner, under a seventh of the clk period and inside the
+# kit's delay tables. The clock network is held to 0.22 ns, which keeps every flop and SRAM clock
+# pin under 150 ps at the typical corner, since the kit's slow edges are about 1.5 times the typical.
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.22 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

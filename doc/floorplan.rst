@@ -76,6 +76,9 @@ positions into groups of at most 8, the kit's fanout limit, with a tie cell at e
 A single tie net across the core also made each antenna check of the router take 15 minutes, against 13 seconds with
 the split nets (run 13).
 
+The 28 clusters of spare cells (specification, section *Spare cells*) are placed after global placement and add 336
+spare cells and 112 tie cells, 6,858 um2 or 0.39 points of the core. The floorplan figure above is taken before them.
+
 SRAM banks
 ----------
 

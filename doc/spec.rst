@@ -313,6 +313,98 @@ RTL has 5,194 ``clk`` flops and 472 ``apb_pclk`` flops after synthesis (``make s
 or 473 flops and an APB chain of 472 (99.8%). Ten core chains of 520 would leave the APB chain at 90.8%, and nine of 578
 at 81.7%.
 
+Transition limits
+-----------------
+
+Both modes' constraints, and the hand-off constraints written from them, hold every pin to these transitions at
+every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - pins
+     - limit
+     - reason
+   * - data
+     - 1.0 ns
+     - Under a seventh of the 7.27 ns ``clk`` period, where the kit's default of 2.507 ns would spend a third of
+       the cycle in one edge. It also keeps every input transition below the kit's last but one table index
+       (1.263 ns), so delays are interpolated inside the tables and never read at their edge.
+   * - clock network
+     - 0.22 ns
+     - Keeps every flop and SRAM clock pin under the plan's 150 ps at the typical corner, which is where the
+       clock check of sign-off reads it. The kit's slow edges are about 1.5 times its typical ones
+       (``sg13g2_buf_8`` at 65 fF: 0.419 ns slow, 0.272 ns typical).
+
+The resizer works to these limits at placement and global route with a fifth of the slew limit in hand, and builds
+fanout trees, the scan enable's and the resets' among them, from ``sg13g2_buf_2`` up. ``sg13g2_buf_1`` is kept out of
+every repair. The ECO round sizes up the driver of any pin that still breaks a limit on the extracted parasitics.
+
+Spare cells
+-----------
+
+The block carries 336 spare cells for metal-only changes, about 1% of the placed cells, in 28 clusters of twelve.
+They are counted apart from the planned size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - cell
+     - per cluster
+     - use
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, small delay
+   * - ``sg13g2_nand2_1``
+     - 2
+     - gating, decoding
+   * - ``sg13g2_nor2_1``
+     - 2
+     - gating, decoding
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - AND-OR terms
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - OR-AND terms
+   * - ``sg13g2_mux2_1``
+     - 1
+     - selection
+   * - ``sg13g2_buf_2``
+     - 1
+     - repeating a changed net
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a new register, scan flop with reset
+
+The clusters are placed after global placement. The standard cells outside the channel fences are halved along the
+wider side of their spread until there are 28 groups of equal count, and each cluster sits at the median of its
+group, so the clusters follow the cell density of every unit and none sits in a channel between banks. The
+legalizer of the placement stage places them, and they are fixed (``FIRM``) from then on.
+
+Every input of a spare, the clock and reset of the flops included, is tied low by a ``sg13g2_tielo`` of its own
+cluster, with at most eight inputs on each tie cell. A spare flop therefore stays in reset with its output at 0.
+The outputs are left unconnected. A spare is named ``spare_<cluster>_<type>_<n>``, its tie cells
+``spare_<cluster>_tielo_<n>`` and their nets ``spare_<cluster>_low_<n>``. Every spare cell and tie net is
+``dont_touch``, the flops from the clock step on, since the tree builder stops on a ``dont_touch`` flop. So no repair
+sizes, moves or buffers them. No spare is on a scan chain.
+
+``make spare-report`` lists every spare with its type, location and nearest unit, and for each cluster the nearest
+``clk`` leaf net that has room for one more clock pin under the fanout limit of 8. It fails when a spare is missing,
+connected, loose or not fixed.
+
+A metal-only change uses them as follows:
+
+#. Clear ``dont_touch`` on the spare and on its tie net, since the database refuses any connection to either
+   (ODB-0369, ODB-0372).
+#. Move the spare's inputs from the tie net to the changed nets, and its output to its loads.
+#. For a spare flop, move ``CLK`` to the ``clk`` leaf net that the report names for its cluster, ``RESET_B`` to
+   the reset net of the unit that it joins. ``SCE`` and ``SCD`` stay tied, so the new flop is not on a chain.
+#. Route only the changed nets (incremental global route, then detailed route), with every other wire and the
+   base layers unchanged, and run sign-off on the result.
+
 Sizes
 -----
 

@@ -276,22 +276,56 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 With the runs above, ``signoff run signoff/drw.toml --only lock,design,bench,coverage,mutants`` reaches 99.2% of the
-RTL's lines (521 of 525) and 97.3% of its branches (217 of 223). Its mutant check catches 28 of the 30 mutants drawn
-over all modules and 18 of the 20 drawn in control logic. It proves three more equivalent, all in the draw over all
-modules (24, 30 and 31), and sets one aside in each draw by its own rule (10 and 106). The survivors are 23 and 25 in
-the draw over all modules and 108 and 109 in control logic. Before the rework of the writer's address the same check
-caught 29 of 30 and 18 of 20. The difference is mutant 25, which the frozen RTL exposed and the reworked writer cannot,
-as the table explains.
+RTL's lines (521 of 525) and 97.3% of its branches (217 of 223). The clock gate checks below add nothing to either
+figure. Sign-off proves three mutants equivalent, all in the draw over all modules (24, 30 and 31), and sets one aside
+in each draw by its own rule (10 and 106). The main bench alone catches 28 of the 30 mutants drawn over all modules and
+18 of the 20 drawn in control logic, and its survivors are 23 and 25 in the draw over all modules and 108 and 109 in
+control logic. With the clock gate checks, the benches together catch 29 of 30 and 20 of 20, and only mutant 25
+survives.
 
-A former survivor, mutant 103, is caught by the cases added to the core reset run. These cases were written after
-reading the RTL around the survivor, and like the rest of the bench they drive and check only the ports. Survivors 23,
-108 and 109 change registers whose value never reaches a port, and survivor 25 inverts a bit that the writer only
-compares with itself, so no test at the ports can catch them. Survivors 23, 108 and 109 were also run in
-``test=core_reset`` and ``test=random_resets`` with the twelve seeds 20 to 31, starting from all ones. Survivor 25 was
-run in every bench run as they stood before ``test=pitches`` was added, and in ``test=random``, ``test=random_resets``,
-``test=stalls``, ``test=frames``, ``test=gaps`` and ``test=core_reset`` with seeds 20 and up, starting from all ones and
-from random values. With the bit inverted at the register's input, it also passed ``test=pitches`` with seeds 7 and 20
-to 23. Every one of these runs passed.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - sign-off run
+     - over all modules
+     - in control logic
+     - survivors
+   * - runs 20 to 22, main bench
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90.0%)
+     - 23, 25, 108, 109
+   * - main bench and clock gate checks
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - 25
+
+The second row comes from ``signoff run signoff/drw.toml --only lock,design,bench,coverage,mutants -j 8 -v`` on the
+RTL of release 1.0 with ``tb/drw_gate_check.sv`` and its ``[[extra_bench]]`` entry added:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 104 s
+           pass all: 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent, 1 set aside)
+           pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 25 (all): rtl/drw_vfilt.sv:283: u_vfilt.first_prior_row_q[0] inverted (Yosys's $dff, pin Q, bit 0 of 2)
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+Note that an extra bench does not count at a release. ``signoff run --release`` judges the main bench alone, so the
+release figures stay at 28 of 30 and 18 of 20.
+
+Before the rework of the writer's address the main bench caught 29 of 30 and 18 of 20. The difference is mutant 25,
+which the frozen RTL exposed and the reworked writer cannot, as the table explains. A former survivor, mutant 103, is
+caught by the cases added to the core reset run. These cases were written after reading the RTL around the survivor,
+and like the rest of the bench they drive and check only the ports. Survivors 23, 108 and 109 change registers whose
+value never reaches a port, and survivor 25 inverts a bit that the writer only compares with itself, so no test at the
+ports can catch them. Survivors 23, 108 and 109 were also run in ``test=core_reset`` and ``test=random_resets`` with
+the twelve seeds 20 to 31, starting from all ones. Survivor 25 was run in every bench run as they stood before
+``test=pitches`` was added, and in ``test=random``, ``test=random_resets``, ``test=stalls``, ``test=frames``,
+``test=gaps`` and ``test=core_reset`` with seeds 20 and up, starting from all ones and from random values. With the bit
+inverted at the register's input, it also passed ``test=pitches`` with seeds 7 and 20 to 23. Every one of these runs
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -316,25 +350,33 @@ to 23. Every one of these runs passed.
    * - 31, ``drw_tracker.sv`` line 274: ``flush_step_q`` is never reset
      - Proved equivalent by sign-off.
    * - 23, ``drw_filter_lane.sv`` line 46: ``product_valid_q`` of horizontal lane 0 is never reset
-     - Not visible. The flop drives only the lane's own valid, which the horizontal filter leaves unconnected, and
-       the enable of the lane's result register. The stray load after a reset leaves a value that the next row with
-       a valid lane 0 overwrites, and the left-edge blocks that follow a reset have lane 0 invalid, so the vertical
-       filter and the writer ignore it.
+     - Caught by the clock gate checks in ``drw_tb.test=stalls,seed=4``. Not visible at the ports. The flop drives
+       only the lane's own valid, which the horizontal filter leaves unconnected, and the enable of the lane's result
+       register. The stray load after a reset leaves a value that the next row with a valid lane 0 overwrites, and the
+       left-edge blocks that follow a reset have lane 0 invalid, so the vertical filter and the writer ignore it. The
+       stray load is the result gate's enable with no enable of the product gate since the reset.
    * - 25, ``drw_vfilt.sv`` line 283: bit 0 of ``first_prior_row_q`` inverted
-     - Not visible. For chroma the bit is the lowest bit of the prior macroblock row, and the writer only compares it
-       with the same bit of the slot's previous request, which is inverted as well. A slot's first request in a
-       picture moves the slot to its first row whatever the bit is. For luma the bit is the block's half, which the
-       writer takes from the slot instead.
+     - Survives. Not visible at the ports. For chroma the bit is the lowest bit of the prior macroblock row, and the
+       writer only compares it with the same bit of the slot's previous request, which is inverted as well. A slot's
+       first request in a picture moves the slot to its first row whatever the bit is. For luma the bit is the block's
+       half, which the writer takes from the slot instead. Since the comparison's result is unchanged, no clock gate
+       enable and no SRAM pin changes either. The clock gate checks passed it in all twelve runs, from zeros and from
+       all ones. A check on the register itself would need ``first_prior_row_q``, which the mutant copy does not
+       have.
    * - 108, ``drw_tracker.sv`` line 274: ``token_valid_q`` is never reset
-     - Not visible. Rows with the reset token (row 0 of Y0 in block column 0) are dispatched every cycle until the
-       next picture's first beat. They read bank word 0, write row 0 of the edge-column store and shift the vertical
-       fill buffer, and the picture's own Y0 rows overwrite each of these before it is used. None of them is a row 7,
-       so no block reaches the vertical lanes. The tracker's counters step on the input stage's registered take, not
-       on this flop, so the picture's count is not disturbed.
+     - Caught by the clock gate checks in ``drw_tb.test=stalls,seed=4``. Not visible at the ports. Rows with the
+       reset token (row 0 of Y0 in block column 0) are dispatched every cycle until the next picture's first beat.
+       They read bank word 0, write row 0 of the edge-column store and shift the vertical fill buffer, and the
+       picture's own Y0 rows overwrite each of these before it is used. None of them is a row 7, so no block reaches
+       the vertical lanes. The tracker's counters step on the input stage's registered take, not on this flop, so the
+       picture's count is not disturbed. Each of these rows enables the horizontal filter's window gate before a beat
+       has been taken.
    * - 109, ``drw_vfilt.sv`` line 264: ``second_valid_q`` is never reset
-     - Not visible. One stray output row reaches the writer after a reset with lane 0 invalid, so it makes no request
-       and only shifts one writer slot. The first block of every group in the next picture is a left-edge block,
-       which refills its slot with five output rows before any request reads it.
+     - Caught by the clock gate checks in ``drw_tb.test=stalls,seed=4``. Not visible at the ports. One stray
+       output row reaches the writer after a reset with lane 0 invalid, so it makes no request and only shifts one
+       writer slot. The first block of every group in the next picture is a left-edge block, which refills its slot
+       with five output rows before any request reads it. The stray row is the third gate's enable with no enable of
+       the second gate since the reset.
 
 An earlier draw also held ``ack_q`` stuck at 0 in ``~ack_q`` of ``clear_now`` (``drw_apb_regs.sv`` line 118), so that
 an APB reset clears the registers while the acknowledge is high. ``test=apb_reset`` catches it in the sweep across the
@@ -342,6 +384,72 @@ acknowledge, where the core loads the cleared registers and writes to address 0.
 at the ``apb_pclk`` edge right after the acknowledge rises, and a phase at which the core loads its copy more than one
 ``apb_pclk`` period after that rise. About one phase in four does this (11 ``clk`` periods are 80 ns, four
 ``apb_pclk`` periods), which is why the sweep covers all 11.
+
+Clock gate checks
+~~~~~~~~~~~~~~~~~
+
+The main bench may not reach inside ``drw``, and sign-off also runs it on the netlists, where the RTL's registers
+have other names. Sign-off simulates its mutants in a flattened copy of the RTL that keeps the names of the ports and
+of the kit cells and macros, and no other. A check bound to a register of ``drw_tracker`` or ``drw_vfilt`` therefore
+does not reach the mutants. A probe bound to ``drw_tracker``, ``drw_vfilt`` and ``drw_filter_lane`` was placed 10
+times in the RTL and not once in the mutant copy.
+
+The clock gates are kit cells (``sg13g2_slgcp_1`` in ``drw_clock_gate``), and nearly every pipeline stage loads its
+data through a gate whose enable is the valid of the stage before it, ANDed with the registered ``wr_ready``. The file
+``tb/drw_gate_check.sv`` binds a probe into every ``sg13g2_slgcp_1``, which counts the enables at the rising edges of
+its clock under the instance's path below ``dut``, with escapes removed. The hierarchy and the flattened copy give the
+same path. A checker bound into ``drw`` judges the counts at each falling edge of ``clk``. It copies the core reset
+synchronizer (three flops on ``rst_n``), clears its state while the core is in reset, and judges nothing before the
+first core reset, so a run may start from any state. It prints one line when it starts, and reports a broken rule with
+``$error``, which stops the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - check
+     - rule
+     - seen to fail on
+   * - stage order
+     - After a core reset, a gate is enabled only if the gate of the stage before it was enabled at or after its own
+       last enable. The pairs are the horizontal filter's window, first, second and third gates, its third gate and
+       the vertical filter's fill-row gate, the vertical filter's first, second and third gates, its third gate and
+       the writer's request gate, the writer's request, line, address and port gates, and the pair, product and result
+       gates of each lane of both filters (26 pairs at ``LANES`` = 4).
+     - mutants 23 (result gate of horizontal lane 0) and 109 (the vertical filter's third gate)
+   * - no row before a beat
+     - After a core reset, the horizontal filter's window gate, which every dispatched row enables, is not enabled
+       before a beat has been taken at ``in_valid`` and ``in_ready``.
+     - mutant 108
+   * - gate names
+     - Every gate that the pairs name exists in the design.
+     - one copy of the file with ``u_writer.u_request_gate`` misspelled, run once and not kept
+
+Each stage's valid loads the valid of the stage before on a running edge, and the gate of its data register is enabled
+by that earlier valid on a running edge. A gate enabled at an edge therefore follows an enable of the gate before it at
+the last running edge, which is no earlier than its own last enable. At ``LANES`` = 2 the window valid holds for both
+passes of a row, so the window gate is enabled once for two enables of the first gate, and the checker leaves that
+pair out.
+
+The checks run as an ``[[extra_bench]]`` in ``signoff/drw.toml``: ``drw_tb`` built from the bench's two files and
+``tb/drw_gate_check.sv``, with the runs ``+test=core_reset +seed=6`` and ``+test=stalls +seed=4``, about 0.4 s
+together. Sign-off uses an extra bench for coverage and mutants only, so the design check's rules and the gate-level
+runs see the main bench alone. Sign-off starts its mutant runs from all ones where the design passes from there, so a
+lost reset shows at the first reset of any run. ``test=core_reset`` also resets the core in mid-picture, so it
+catches the same mutants from a start of zeros.
+
+With the checks bound, every run of ``bench.plusargs`` passed on the RTL and on sign-off's mutant copy with no mutant
+on, each starting from zeros and from all ones. At ``LANES`` = 2 all twelve runs passed in ``tb/bench_lanes.sh`` with
+the file added to its sources. ``test=core_reset`` with seed 6 was also run against each of the 55 mutants that
+sign-off tried in both draws, starting from all ones, and the checks failed on 23, 108 and 109 alone. From all ones
+all three fail at the first running edge after the first reset (cycle 22, and cycle 21 in ``test=stalls``). From zeros
+they fail at the mid-picture resets of ``test=core_reset``, in cycles 610 (23 and 109) and 4,456 (108). In the sign-off
+run above, the log of mutant 109 shows:
+
+.. code-block:: text
+
+   gate check: armed at cycle 1, 26 links over 108 clock gates
+   [150000] %Error: drw_gate_check.sv:183: Assertion failed in drw_tb.dut.u_gate_check.unnamedblk5.unnamedblk9: gate check: cycle 21: u_vfilt.u_third_gate.u_cell enabled with no enable of u_vfilt.u_second_gate.u_cell since its last
 
 Own sign-off scripts
 --------------------
@@ -365,6 +473,8 @@ only when the check refuses that input for the expected reason.
        netlist without scan as ``SCAN_REFERENCE`` (``1_2_yosys.v``)
      - ``scan_bad_chains.py`` shortens chain 3 and breaks chain 5 in a copy of the netlist (``scan-sim-case``).
        ``scan_capture_bad_gate.py`` turns one gate into its complement (``scan-capture-case``).
+       ``scan_constants_bad.py`` leaves a flop out of a copy of the constant list and adds a toggling one
+       (``scan-constants-case``).
    * - ``xcheck``
      - the RTL of ``design.json`` and the case ``XCHECK_CASE`` (``frame_1x1``)
      - ``xcheck_missing_reset.patch`` removes the reset of ``wr_valid`` in a copy of ``drw_writer.sv``
@@ -399,6 +509,12 @@ its scan output, mixes domains or ends on a synchronizer's first stage, when a s
 output has more than one driver, when the chains are not eleven on ``clk`` followed by one on ``apb_pclk``, or when a
 chain is shorter than 95% of the longest. It also records the inversions between ``scan_in[n]`` and each flop.
 
+Spare cells for metal-only changes are on no chain by design, with their outputs open and their inputs, the clock pin
+too, tied. The script skips every cell whose instance name begins with ``spare_`` and prints their count and how many
+of them are scan flops. A spare scan flop on a chain fails. ``make scan-spare-case`` adds a ``sg13g2_sdfrbpq_1``
+named ``spare_0_sdfrbp_0`` with its inputs on a tie net to a copy of the netlist (``scan_spare_flop.py``) and passes
+only when the chain check accepts it and counts it.
+
 ``scripts/scan_tb.sv`` then runs the netlist in Verilator in cycles of 40 ns with ``test_mode`` at 1, as in shift
 mode. The inputs change while both clocks are low, ``clk`` rises 10 ns into the cycle and ``apb_pclk`` 10 ns after it,
 so each chain shifts on its own clock. The cells are modelled from the kit's typical Liberty with Yosys at run time.
@@ -408,13 +524,66 @@ The shift test comes first. With ``scan_en`` at 1, every chain gets its own rand
 longest chain, and each ``scan_out[n]`` must repeat its ``scan_in[n]`` exactly the chain's length later. When it does
 not, the bench reports the delay that does fit, if any.
 
-The capture test follows, with 64 patterns (``make scan-sim SCAN_PATTERNS=N`` runs another number). For each
-pattern the bench chooses a random state for every flop and shifts it in, while the previous pattern's result shifts
-out. It then sets ``scan_en`` to 0 and random values on every functional input, and gives one cycle with one edge of
-each clock. Every flop must unload the value that the
-synthesized netlist (``1_2_yosys.v``), which has no scan, computes from the same state and inputs. Before the capture
-edge, every output of the two netlists except ``scan_out`` must also agree. Every eighth pattern holds ``rst_n`` low
-through the capture, and the pattern after it ``apb_presetn``, so the reset wiring of test mode is compared too.
+The capture test follows. For each pattern the bench chooses a state for every flop and shifts it in, while the
+previous pattern's result shifts out. It then sets ``scan_en`` to 0 and drives every functional input, and gives one
+cycle with one edge of each clock. Every flop must unload the value that the synthesized netlist (``1_2_yosys.v``),
+which has no scan, computes from the same state and inputs. Before the capture edge, every output of the two netlists
+except ``scan_out`` must also agree. In every eighth pattern ``rst_n`` is held low through the capture, and two
+patterns later ``apb_presetn``, so the reset wiring of test mode is compared too.
+
+Even patterns are uniform, with every flop and every input random. Random states seldom reach the enables of the
+stores and counters, though. A column store row, for example, is written only with a valid token in the first pass at
+one of 32 row indexes. Odd patterns are therefore biased. In a biased pattern ``wr_ready`` is 1, an APB access to one
+of the 20 register offsets is either a write in its access phase (data mostly ones) or a read in its setup phase, and
+half of the patterns offer a picture's first beat. The flops are loaded from one profile of ``scripts/scan_bias.txt``,
+and the biased patterns take the profiles in turn. A rule there gives the flops whose names match a pattern a chance of
+a 1, or a bit of the profile's turn count, so that successive turns step through every row index in both polarities
+or put a counter just below each of its carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - profile
+     - reaches
+   * - ``store``
+     - a write of each of the 32 column store rows, all ones over zeros and the reverse, and an idle tracker loading
+       a picture's structure
+   * - ``rows``
+     - every row index leaving the horizontal lanes, into the bank data registers and the vertical fill and held rows,
+       in both polarities
+   * - ``deferred``
+     - the deferred right-edge column of each plane, in both polarities
+   * - ``vertical``
+     - the vertical token pipeline and the writer's request, line and address stages, with the line offset near its
+       carry out
+   * - ``states``
+     - every combination of the one-hot picture state at the last beat of a one-macroblock picture, with the pipeline
+       empty
+   * - ``mb_columns``
+     - the macroblock column counter and the transfer count below each carry
+   * - ``mb_rows``
+     - the macroblock row counter below each carry, at the last column
+
+Each profile has 64 turns, so the test runs 896 patterns. ``make scan-sim SCAN_PATTERNS=N`` runs another number, and
+``SCAN_SEED`` (1) sets Verilator's seed, so a netlist gets the same patterns in every run.
+
+A flop captures 0 when a capture edge takes it from 1 to 0, and 1 when an edge takes it from 0 to 1. A change counts
+only while the flop's reset pin is high, which the reference flop reports, so a 0 from a held reset does not count.
+Every chain flop must capture both values or be listed in ``scripts/scan_constants.txt`` under the reason of its group.
+``scripts/scan_coverage.py`` prints the figures of each chain and the total. It fails on an unlisted flop that did
+not capture both values, on a listed flop that did, on a listed name that is on no chain, and on a rule of
+``scan_bias.txt`` that matches no flop, since both lists go stale when the flops are renamed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - listed constant
+     - reason
+   * - ``u_tracker.pass$_DFF_PN0_``
+     - With four lanes a row has a single pass, so the pass phase is 0 in every reachable state. From a loaded 1 it
+       returns to 0 at the next running edge and never rises.
 
 ``scripts/scan_reference.py`` prepares the reference. It turns each flop of the synthesized netlist into one whose state
 the bench loads directly, numbered in chain order, and fails when a flop of either netlist has no counterpart of the
@@ -426,32 +595,57 @@ same word in both netlists, and a different word from the other macros. The macr
 compared between the netlists instead: ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_DLY`` and ``A_BIST_EN`` always, the address when the macro
 is enabled, and the data and mask on a write. No read after a write within the macro is modelled.
 
-These are the figures of ``scan-sim`` on run 20's ECO database, as ``make signoff`` ran it. The run time is run 14's,
-since run 20 printed none. In run 14 the placed database ``3_3_place_gp.odb`` gave the same figures as that run's
-final database.
+These are the figures of ``make scan-sim`` on ``3_place.odb`` of the release 1.0 flow rebuilt (run 22's), with
+``1_2_yosys.v`` of the same build as the reference. Every chain shifts, and the 896 captures of 5,666 flops and the
+7,168 SRAM capture edges (2,527 enabled, 1,262 of them writes) agree with the reference. The run took 127 s, of which
+79 s were the Verilator build of both netlists and about 40 s the patterns. Seeds 2 and 3 give the same coverage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 16 16 16 26 26
 
-   * - item
-     - result
-   * - chains
-     - 9 of 472 flops and 2 of 473 (chains 5 and 10) on ``clk``, 1 of 472 on ``apb_pclk``, every one shifts
-   * - flops compared in each of the 64 captures
-     - 5,666, none wrong
-   * - flops that changed in at least one capture
-     - 3,918 (69%)
-   * - SRAM capture edges compared
-     - 512, of which 89 enabled and 42 writes, none wrong
-   * - run time (run 14)
-     - about 75 s, nearly all of it the Verilator build of both netlists
+   * - chain
+     - clock
+     - flops
+     - captured 0 and 1
+     - listed constant
+   * - 0 to 3, 6 to 9
+     - ``clk``
+     - 472 each
+     - 472 each
+     - 0
+   * - 4
+     - ``clk``
+     - 472
+     - 471
+     - 1
+   * - 5 and 10
+     - ``clk``
+     - 473 each
+     - 473 each
+     - 0
+   * - 11
+     - ``apb_pclk``
+     - 472
+     - 472
+     - 0
+   * - total
+     -
+     - 5,666
+     - 5,665
+     - 1
+
+Before the biased patterns, the 64 uniform captures of run 20 changed 3,918 flops (69%) at least once.
 
 ``scan_capture_bad_gate.py`` takes the first flop from the 101st of chain 2 whose ``D`` pin is driven, through
 buffers of fanout one, by a gate that has a complement on the same inputs (``nand2`` and ``and2``, ``a21oi`` and
 ``a21o``, and so on). It replaces that gate by its complement. ``scan-capture-case`` passes only when the capture fails
-at that flop and at no other. On the database of run 14 the gate is ``_31233_``, which feeds
-``u_cfg_sync.cfg[243]``, and the capture fails in the 56 patterns without a core reset.
+at that flop and at no other. On ``3_place.odb`` of run 22's flow the gate is ``_40715_``, which feeds
+``u_cfg_sync.cfg[255]``, and the capture fails in the 784 patterns without a core reset.
+
+``scan_constants_bad.py`` leaves the first flop out of a copy of ``scan_constants.txt`` and lists the first flop of
+chain 0 as a constant. ``scan-constants-case`` passes only when the coverage check fails on exactly these two flops,
+with the shift and capture passing.
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -137,59 +137,89 @@ while {[llength $queue]} {
 }
 puts "clock: $split clock nets split to the fanout limit"
 
-# Buffer the far loads of clock nets with a slow edge
-# Sign-off holds every clock pin to 150 ps at the typical corner, about 170 ps at the slow
-# one, and a leaf that spans part of a bank stack exceeds it even behind a sg13g2_buf_16.
-set slew_limit 0.15
-for {set round 1} {$round <= 3} {incr round} {
-  estimate_parasitics -placement
-  set queue [list [[$block findBTerm clk] getNet]]
-  set added 0
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set driver ""
-    set loads {}
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        continue
-      }
-      lappend loads $iterm
-      set inst [$iterm getInst]
-      foreach output {X GCLK} {
-        set next [$inst findITerm $output]
-        if {$next ne "NULL" && [$next getNet] ne "NULL"} { lappend queue [$next getNet] }
-      }
-      if {[[$iterm getMTerm] getName] in {CLK A_CLK}} {
+# Repair the slow edges of the clock networks
+# The constraints hold every clock pin to 0.22 ns at the slow corner, and placement parasitics read
+# long leaves up to 1.6 times faster than their routed wires, so the repair works to 0.13 ns here.
+# A buffer is sized up, a gate's single buffer moves beside the gate, and a net behind a
+# sg13g2_buf_16 or a gate gets a sg13g2_buf_8 for its far half.
+set ::clock_slew_limit 0.13
+proc ::repair_clock_slews {label} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set queue [lmap port {clk apb_pclk} { [$block findBTerm $port] getNet }]
+    set sized 0
+    set moved 0
+    set added 0
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      set driver ""
+      set loads {}
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          set driver $inst
+          continue
+        }
+        if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+        lappend loads $iterm
+        foreach output {X GCLK} {
+          set next [$inst findITerm $output]
+          if {$next ne "NULL" && [$next getNet] ne "NULL"} { lappend queue [$next getNet] }
+        }
         set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
         if {$slew > $worst} { set worst $slew }
       }
+      if {$worst <= $::clock_slew_limit || $driver eq ""} continue
+      set master [[$driver getMaster] getName]
+
+      # Size up a buffer
+      if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master -> size]} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+        incr sized
+        continue
+      }
+
+      # Move a gate's only buffer beside the gate
+      lassign [$driver getLocation] driver_x driver_y
+      if {[llength $loads] == 1 && [$driver findITerm GCLK] ne "NULL"} {
+        set load [[lindex $loads 0] getInst]
+        lassign [$load getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 10 * $dbu} {
+          $load setLocation [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y
+          incr moved
+        }
+        continue
+      }
+
+      # Buffer the far half of the loads
+      if {[llength $loads] < 2} continue
+      set ordered [lsort -integer -index 1 [lmap iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y
+      }]]
+      set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach item $far {
+        lassign $item iterm distance x y
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set location [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]]
+      set name "clk_slew_${label}_${round}_$added"
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location -buffer_name $name -net_name $name
+      incr added
     }
-    if {$worst <= $slew_limit || $driver eq "" || [llength $loads] < 2} continue
-    lassign [$driver getLocation] driver_x driver_y
-    set ordered [lsort -integer -index 1 [lmap iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y
-    }]]
-    set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach item $far {
-      lassign $item iterm distance x y
-      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set location [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]]
-    set name "clk_slew_${round}_$added"
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location -buffer_name $name -net_name $name
-    incr added
+    puts "clock: $label slew round $round, clock nets over [format %.3f $::clock_slew_limit] ns: $sized buffers sized up, $moved buffers moved beside their gates, $added far halves buffered"
+    if {$sized + $moved + $added == 0} break
   }
-  puts "clock: slew round $round, $added clock nets over [format %.3f $slew_limit] ns buffered at their far loads"
-  if {$added == 0} break
 }
+repair_clock_slews tree
 
 # Delay the early leaves towards the latest
 # The builder balances neither the gated trees against each other nor against the
@@ -245,6 +275,9 @@ for {set round 1} {$round <= 10} {incr round} {
   if {$added == 0} break
 }
 
+# Repair the edges again behind the balancing buffers
+repair_clock_slews balance
+
 # Read the constraints again with the tree built
 # Port delays then count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -257,7 +290,18 @@ read_sdc $::env(DRW_SDC)
 set_max_delay 6.5 -from [get_cells u_apb_reset.core_q*]
 estimate_parasitics -placement
 
+# Keep the spare flops out of later repairs, now that the tree is built
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "clock: $spare_flops spare flops set dont_touch"
+
 # Repair setup and hold, then legalize
+source [file join [file dirname [info script]] dont_use.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -67,6 +67,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DRW_ROOT)/flow/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(DRW_ROOT)/flow/pin_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(DRW_ROOT)/flow/gather.tcl
+# spare cells, in clusters that follow the cell density, fixed after legalization
+export DRW_SPARE_CLUSTERS = 28
+export DRW_SPARE_MIX = sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
+export POST_DETAIL_PLACE_TCL = $(DRW_ROOT)/flow/spares_fix.tcl
+# buffer trees from sg13g2_buf_2 up, with a fifth of the slew limit and a tenth of the capacitance limit kept in hand
+export PRE_RESIZE_TCL = $(DRW_ROOT)/flow/dont_use.tcl
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 # Split the tie nets into groups of at most 8 loads by location, before legalization
 export POST_RESIZE_TCL = $(DRW_ROOT)/flow/ties.tcl
 export DRW_TIE_FANOUT = 8
@@ -86,6 +95,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # routing
 # connect the supplies of the buffers that repair adds on the global routes
 export POST_GLOBAL_ROUTE_TCL = $(DRW_ROOT)/flow/supply.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DRW_ROOT)/flow/dont_use.tcl
 # Fill after routing, so that the antenna repair has room for its diodes, and with plain
 # fill cells only, since decap cells break Metal1 spacing here.
 export FILL_CELLS =

@@ -133,6 +133,7 @@ proc eco_size_drivers {} {
     set buffered 0
     set resized_now [dict create]
     foreach driver [dict values $drivers] {
+      if {[$driver isDoNotTouch]} continue
       set master [[$driver getMaster] getName]
       if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} continue
       set next ""

@@ -40,23 +40,23 @@ floorplan: synth
 	@$(call flow_gate,floorplan,$(FLOW_RESULTS)/2_floorplan.odb)
 
 gplace: floorplan
-	@$(FLOW_STAGE) gplace --after floorplan --inputs $(addprefix $(DRW_ROOT)/flow/, scan_stitch.tcl pin_registers.tcl channels.tcl gather.tcl fences.tcl) \
+	@$(FLOW_STAGE) gplace --after floorplan --inputs $(addprefix $(DRW_ROOT)/flow/, scan_stitch.tcl pin_registers.tcl channels.tcl gather.tcl fences.tcl spares.tcl) \
 	  --settings $(FLOW_SETTINGS):setup,placement --outputs $(FLOW_RESULTS)/3_3_place_gp.odb \
 	  -- $(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@$(call flow_gate,gplace,$(FLOW_RESULTS)/3_3_place_gp.odb)
 
 place: gplace
-	@$(FLOW_STAGE) place --after gplace --inputs $(DRW_ROOT)/flow/ties.tcl --settings $(FLOW_SETTINGS):setup,placement --outputs $(FLOW_RESULTS)/3_place.odb \
+	@$(FLOW_STAGE) place --after gplace --inputs $(addprefix $(DRW_ROOT)/flow/, ties.tcl dont_use.tcl spares_fix.tcl) --settings $(FLOW_SETTINGS):setup,placement --outputs $(FLOW_RESULTS)/3_place.odb \
 	  -- $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@$(call flow_gate,place,$(FLOW_RESULTS)/3_place.odb)
 
 cts: place
-	@$(FLOW_STAGE) cts --after place --inputs $(addprefix $(DRW_ROOT)/flow/, trunk.tcl clock.tcl names.tcl) --settings $(FLOW_SETTINGS):setup,clock\ tree \
+	@$(FLOW_STAGE) cts --after place --inputs $(addprefix $(DRW_ROOT)/flow/, trunk.tcl clock.tcl names.tcl dont_use.tcl) --settings $(FLOW_SETTINGS):setup,clock\ tree \
 	  --outputs $(FLOW_RESULTS)/4_cts.odb -- $(FLOW_ORFS) do-cts
 	@$(call flow_gate,cts,$(FLOW_RESULTS)/4_cts.odb)
 
 grt: cts
-	@$(FLOW_STAGE) grt --after cts --inputs $(DRW_ROOT)/flow/routing.tcl $(DRW_ROOT)/flow/supply.tcl --settings $(FLOW_SETTINGS):setup,routing \
+	@$(FLOW_STAGE) grt --after cts --inputs $(addprefix $(DRW_ROOT)/flow/, routing.tcl supply.tcl dont_use.tcl) --settings $(FLOW_SETTINGS):setup,routing \
 	  --outputs $(FLOW_RESULTS)/5_1_grt.odb -- $(FLOW_ORFS) do-5_1_grt
 	@$(call flow_gate,grt,$(FLOW_RESULTS)/5_1_grt.odb)
 
@@ -145,6 +145,9 @@ signoff:
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) xcheck || failed="$$failed xcheck"; \
 	for check in lef-check lef-check-case port-timing port-timing-case; do \
 	  $(MAKE) --no-print-directory -C $(DRW_ROOT) $$check || failed="$$failed $$check"; \
+	done; \
+	for check in spare-report spare-report-case; do \
+	  $(MAKE) --no-print-directory -C $(DRW_ROOT) $$check SPARE_DB=$$results/6_final.odb || failed="$$failed $$check"; \
 	done; \
 	for item in $$failed; do grep -q "^$$item " $(DRW_ROOT)/signoff/pending || { echo "signoff: $$item failed and is not pending"; exit 1; }; done; \
 	echo "signoff: done on the $$stage database, failed:$${failed:- none}"

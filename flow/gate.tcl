@@ -28,14 +28,38 @@ if {$status} { fail "read_sdc stopped: $message" }
 foreach line $warnings { fail "constraint: $line" }
 puts "gate: constraints read, [llength $warnings] warnings"
 
+# Tell whether a pin of a spare cell is on a net that only a spare tie-low cell drives
+proc spare_tied_low {name pin} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} { return 0 }
+  set drivers [lmap term [$net getITerms] {
+    if {![$term isOutputSignal]} continue
+    list [[$term getInst] getName] [[[$term getInst] getMaster] getName]
+  }]
+  return [expr {[llength $drivers] == 1 && [string match spare_* [lindex $drivers 0 0]]
+    && [lindex $drivers 0 1] eq "sg13g2_tielo" && [llength [$net getBTerms]] == 0}]
+}
+
 # Look for unconstrained endpoints and unclocked registers
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock
 set report [sta::redirect_string_end]
+# A spare flop's clock pin is tied low until a metal change connects it, so it alone may go unclocked
+set spare_clocks 0
+set unclocked -1
 foreach line [split $report \n] {
-  if {[string trim $line] ne ""} { fail "timing setup: $line" }
+  if {[regexp {^\s+(spare_\S+)/CLK$} $line -> name] && [spare_tied_low $name CLK]} {
+    incr spare_clocks
+  } elseif {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+    set unclocked $count
+  } elseif {[string trim $line] ne ""} {
+    fail "timing setup: $line"
+  }
 }
-puts "gate: timing setup checked"
+if {$unclocked >= 0 && $unclocked != $spare_clocks} {
+  fail "timing setup: $unclocked unclocked register pins, of which $spare_clocks are tied spare clock pins"
+}
+puts "gate: timing setup checked, $spare_clocks spare clock pins tied low"
 
 # Check the macros
 set core [$block getCoreArea]

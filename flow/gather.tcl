@@ -1,4 +1,5 @@
-# Channel fences after global placement
+# Channel fences and spare cells after global placement
 
 source [file join [file dirname [info script]] fences.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 global_connect

@@ -19,6 +19,7 @@ UNITS = [
     ("apb", "APB", "#17becf", ["u_apb_regs", "u_cfg_sync"]),
 ]
 NEUTRAL = ("neutral", "buffers, ties, resets", "#c0c0c0")
+SPARE = ("spare", "spare cells", "#000000")
 FILL = re.compile(r"sg13g2_(fill|decap)_")
 TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 SYNTHESIS_NAME = re.compile(r"_\d+_$")
@@ -26,6 +27,7 @@ SYNTHESIS_NAME = re.compile(r"_\d+_$")
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--after-clock-step", action="store_true", help="the clock step has removed the fences")
 args = parser.parse_args()
 
 if not os.path.isfile(args.odb):
@@ -122,12 +124,14 @@ with open(args.out, "w") as table:
     die = block.getDieArea()
     table.write(f"dbu {block.getDbUnitsPerMicron()}\n")
     table.write(f"die {die.xMin()} {die.yMin()} {die.xMax()} {die.yMax()}\n")
-    for key, label, color in [unit[:3] for unit in UNITS] + [NEUTRAL]:
+    for key, label, color in [unit[:3] for unit in UNITS] + [NEUTRAL, SPARE]:
         table.write(f"class {key} {color} {label}\n")
     for inst in insts:
         master = inst.getMaster()
         name = inst.getName()
-        if inst.getId() in register_bit:
+        if name.startswith("spare_"):
+            unit = "spare"
+        elif inst.getId() in register_bit:
             unit = prefix_unit(name)
         elif TIE.match(master.getName()) or not SYNTHESIS_NAME.match(name):
             unit = "neutral"
@@ -147,9 +151,9 @@ with open(args.out, "w") as table:
             table.write(f"fence {region.getName()} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
             fences += 1
 
-for key, label, _ in [unit[:3] for unit in UNITS] + [NEUTRAL]:
+for key, label, _ in [unit[:3] for unit in UNITS] + [NEUTRAL, SPARE]:
     print(f"units: {label:24s} {totals.get(key, 0):6d} cells")
 print(f"units: {fences} channel fences")
-if fences == 0:
+if fences == 0 and not args.after_clock_step:
     sys.exit("units: FAIL, the database has no region named drw_channel")
 print(f"units: wrote {args.out}")

@@ -7,8 +7,9 @@ CHECKS_CASES = $(CHECKS_ROOT)/tests/cases
 CHECKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 .PHONY: scan-sim scan-sim-case xcheck xcheck-case clock-check clock-check-case lef-check lef-check-case
-.PHONY: port-timing port-timing-case
-.PHONY: scan-sim scan-sim-case scan-capture-case xcheck xcheck-case xcheck-reset-case clock-check clock-check-case
+.PHONY: port-timing port-timing-case slew-report spare-report spare-report-case
+.PHONY: scan-sim scan-sim-case scan-capture-case scan-constants-case scan-spare-case xcheck xcheck-case
+.PHONY: xcheck-reset-case clock-check clock-check-case
 .PHONY: bench-lanes2 bench-lanes2-case
 
 # Scan shift and capture simulation: make scan-sim [SCAN_DB=...] or [SCAN_NETLIST=...] [SCAN_REFERENCE=...]
@@ -61,6 +62,45 @@ scan-capture-case:
 	  ! grep "^scan_tb: FAIL pattern" $(CHECKS_WORK)/scan/gate.log | grep -v -F "($$flop)" | grep -q . || \
 	  { echo "scan-capture-case: FAIL, the capture did not fail at $$flop alone"; exit 1; }
 	@echo "scan-capture-case: pass, the changed gate was found at the one flop that it feeds"
+
+# A constant list with its first flop left out and a toggling flop added must fail on both
+SCAN_CONSTANTS_CASE = $(CHECKS_CASES)/scan_constants_bad.py
+scan-constants-case:
+	@test -f $(CHECKS_WORK)/scan/good/coverage.txt || \
+	  { echo "scan-constants-case: FAIL, no capture coverage from make scan-sim in $(CHECKS_WORK)/scan/good"; exit 1; }
+	@echo "scan-constants-case: expecting the check to refuse the list from $(SCAN_CONSTANTS_CASE)"
+	@python3 $(SCAN_CONSTANTS_CASE) $(CHECKS_ROOT)/scripts/scan_constants.txt \
+	  $(CHECKS_WORK)/scan/good/chains.txt $(CHECKS_WORK)/scan/constants_bad.txt \
+	  > $(CHECKS_WORK)/scan/constants_case.log
+	@cat $(CHECKS_WORK)/scan/constants_case.log
+	@if cd $(CHECKS_WORK)/scan/good && python3 $(CHECKS_ROOT)/scripts/scan_coverage.py report chains.txt chains.args \
+	  coverage.txt $(CHECKS_WORK)/scan/constants_bad.txt > $(CHECKS_WORK)/scan/constants.log 2>&1; then \
+	  echo "scan-constants-case: FAIL, the bad list passed"; exit 1; fi
+	@grep 'FAIL' $(CHECKS_WORK)/scan/constants.log
+	@left=$$(sed -n 's/^scan_constants_bad: left out //p' $(CHECKS_WORK)/scan/constants_case.log); \
+	  added=$$(sed -n 's/^scan_constants_bad: added //p' $(CHECKS_WORK)/scan/constants_case.log); \
+	  grep '^scan_coverage: FAIL chain' $(CHECKS_WORK)/scan/constants.log | grep -F "($$left)" | \
+	    grep -q 'is not listed as constant' && \
+	  grep '^scan_coverage: FAIL chain' $(CHECKS_WORK)/scan/constants.log | grep -F "($$added)" | \
+	    grep -q 'is listed as constant but captured 0 and 1' && \
+	  [ $$(grep -c '^scan_coverage: FAIL chain' $(CHECKS_WORK)/scan/constants.log) -eq 2 ] || \
+	  { echo "scan-constants-case: FAIL, the check did not name exactly the two flops"; exit 1; }
+	@echo "scan-constants-case: pass, the flop left out and the toggling flop listed were both found"
+
+# A chain flop renamed as a spare must fail the chain check
+SCAN_SPARE_CASE = $(CHECKS_CASES)/scan_spare_flop.py
+scan-spare-case:
+	@test -f $(CHECKS_WORK)/scan/good/chains.txt || \
+	  { echo "scan-spare-case: FAIL, no chain list from make scan-sim in $(CHECKS_WORK)/scan/good"; exit 1; }
+	@echo "scan-spare-case: expecting the chain check to refuse the netlist from $(SCAN_SPARE_CASE)"
+	@python3 $(SCAN_SPARE_CASE) $(SCAN_NETLIST) $(CHECKS_WORK)/scan/good/chains.txt $(CHECKS_WORK)/scan/drw_scan_spare.v
+	@if $(CHECKS_ROOT)/scripts/scan_sim.sh $(CHECKS_WORK)/scan/drw_scan_spare.v $(SCAN_REFERENCE) \
+	  $(CHECKS_WORK)/scan/spare --chains-only > $(CHECKS_WORK)/scan/spare.log 2>&1; then \
+	  echo "scan-spare-case: FAIL, the spare on a chain passed"; exit 1; fi
+	@grep 'FAIL' $(CHECKS_WORK)/scan/spare.log
+	@grep -q 'spare flop spare_99_sdfrbpq_1_0 is on a chain' $(CHECKS_WORK)/scan/spare.log || \
+	  { echo "scan-spare-case: FAIL, the chain check did not name the spare on chain 7"; exit 1; }
+	@echo "scan-spare-case: pass, the spare on a chain was found"
 
 # Four-state reset check of the RTL: make xcheck [XCHECK_CASE=...]
 XCHECK_CASE ?= $(CHECKS_CASES)/frame_1x1
@@ -117,6 +157,8 @@ CLOCK_SPEF ?=
 CLOCK_MAX_INSERTION ?= 2.7
 CLOCK_MAX_SKEW ?= 0.6
 CLOCK_MAX_PORT_OFFSET ?= 0.5
+# the clock transition limit comes from the constraints unless given here
+CLOCK_MAX_SLEW ?=
 CLOCK_LOG ?= $(CHECKS_WORK)/clock/clock_check.log
 CLOCK_LIBERTY = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(CHECKS_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -127,7 +169,7 @@ clock-check:
 	@mkdir -p $(CHECKS_WORK)/clock
 	@test -f $(CLOCK_DB) || { echo "clock-check: FAIL, there is no database $(CLOCK_DB)"; exit 1; }
 	@CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) \
-	  CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_MAX_PORT_OFFSET=$(CLOCK_MAX_PORT_OFFSET) \
+	  CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_MAX_PORT_OFFSET=$(CLOCK_MAX_PORT_OFFSET) CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW) \
 	  $(CLOCK_CHECK) > $(CLOCK_LOG) 2>&1; status=$$?; \
 	  grep '^clock_check' $(CLOCK_LOG); \
 	  grep -q '^clock_check: pass$$' $(CLOCK_LOG) && [ $$status -eq 0 ]
@@ -144,6 +186,7 @@ clock-check-case:
 	@grep 'FAIL' $(CHECKS_WORK)/clock/tight.log
 	@grep -q '^clock_check: FAIL  insertion' $(CHECKS_WORK)/clock/tight.log
 	@grep -q '^clock_check: FAIL  skew' $(CHECKS_WORK)/clock/tight.log
+	@grep -q '^clock_check: FAIL  clock slew' $(CHECKS_WORK)/clock/tight.log
 	@echo "clock-check-case: expecting the check to refuse $(CHECKS_RESULTS)/3_place.odb, which has no tree"
 	@if $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/scripts/checks.mk clock-check \
 	  CLOCK_DB=$(CHECKS_RESULTS)/3_place.odb CLOCK_SPEF= CLOCK_LOG=$(CHECKS_WORK)/clock/no_tree_run.log \
@@ -209,3 +252,42 @@ port-timing-case:
 	@grep -Eq '^port_timing: FAIL  slow input in_valid clk setup: .*, -(99\.[5-9]|100\.[0-4]) ps apart$$' $(PORT_CASE_WORK).log
 	@grep -q '^port_timing: FAIL  slow func in_data\[0\] max slack: own constraints ' $(PORT_CASE_WORK).log
 	@echo "port-timing-case: pass, the changed arc and the moved clock arrival were both found"
+
+# Transition distribution at the slow corner: make slew-report [SLEW_DB=...] [SLEW_SPEF=...]
+SLEW_DB ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/drw/eco/6_final.odb
+SLEW_SPEF ?= $(dir $(SLEW_DB))6_final.spef
+SLEW_LOG ?= $(CHECKS_WORK)/slew/slew_report.log
+slew-report:
+	@mkdir -p $(dir $(SLEW_LOG))
+	@SLEW_DB=$(SLEW_DB) SLEW_SPEF=$(SLEW_SPEF) SLEW_LIBERTY="$(CLOCK_LIBERTY)" SLEW_SDC=$(CHECKS_ROOT)/constraints/drw_func.sdc \
+	  openroad -no_init -no_splash -exit -threads 4 $(CHECKS_ROOT)/scripts/slew_report.tcl > $(SLEW_LOG) 2>&1; status=$$?; \
+	  grep '^slew_report' $(SLEW_LOG); grep -q '^slew_report: done$$' $(SLEW_LOG) && [ $$status -eq 0 ]
+
+# Spare cells by type, place and nearest unit: make spare-report [SPARE_DB=...]
+SPARE_DB ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/drw/eco/6_final.odb
+SPARE_WORK = $(CHECKS_WORK)/spares
+SPARE_REPORT = openroad -python -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/spare_report.py \
+  --config $(CHECKS_ROOT)/flow/config.mk --units $(SPARE_WORK)/units.txt
+SPARE_UNITS = test -f $(SPARE_DB) || { echo "spare-report: FAIL, there is no database $(SPARE_DB)"; exit 1; }; \
+  openroad -python -no_init -no_splash -exit $(CHECKS_ROOT)/flow/units.py --odb $(SPARE_DB) --out $(SPARE_WORK)/units.txt --after-clock-step \
+  > $(SPARE_WORK)/units.log 2>&1 || { cat $(SPARE_WORK)/units.log; exit 1; }
+spare-report:
+	@mkdir -p $(SPARE_WORK)
+	@$(SPARE_UNITS)
+	@$(SPARE_REPORT) --odb $(SPARE_DB) --out $(SPARE_WORK)/spares.txt > $(SPARE_WORK)/report.log 2>&1; status=$$?; \
+	  grep '^spare_report' $(SPARE_WORK)/report.log; grep -q '^spare_report: pass$$' $(SPARE_WORK)/report.log && [ $$status -eq 0 ]
+
+# The same database with a spare output connected and a spare removed must fail on both
+SPARE_CASE = $(CHECKS_CASES)/spare_bad_cells.py
+spare-report-case:
+	@mkdir -p $(SPARE_WORK)
+	@$(SPARE_UNITS)
+	@echo "spare-report-case: expecting the report to refuse the database from $(SPARE_CASE)"
+	@openroad -python -no_init -no_splash -exit $(SPARE_CASE) $(SPARE_DB) $(SPARE_WORK)/bad.odb | grep '^spare_bad_cells'
+	@if $(SPARE_REPORT) --odb $(SPARE_WORK)/bad.odb --out $(SPARE_WORK)/bad.txt > $(SPARE_WORK)/bad.log 2>&1; then \
+	  echo "spare-report-case: FAIL, the bad database passed"; exit 1; fi
+	@grep 'FAIL' $(SPARE_WORK)/bad.log
+	@grep -q '^spare_report: FAIL  spare_03_inv_2_0/Y is connected to net spare_bad_net$$' $(SPARE_WORK)/bad.log
+	@grep -q '^spare_report: FAIL  cluster 11 holds 0 sg13g2_mux2_1, planned 1$$' $(SPARE_WORK)/bad.log
+	@rm -f $(SPARE_WORK)/bad.odb
+	@echo "spare-report-case: pass, the connected output and the missing cell were both found"

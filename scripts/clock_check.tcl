@@ -126,6 +126,51 @@ foreach item [lsearch -all -inline -index 2 $arrivals 1] {
   puts [format "clock_check: SRAM clock %s at %.3f ns" $name $arrival]
 }
 
+# Hold every input pin of both clock networks to the constraints' clock limit at the slow corner
+# OpenSTA applies a clock's -clock_path limit only while the clock is ideal, so sign-off's
+# electrical check judges these pins against the data limit once the tree is propagated.
+set handle [open $::env(CLOCK_SDC)]
+set constraints [read $handle]
+close $handle
+if {![regexp -line {^set_max_transition -clock_path ([0-9.]+) \[all_clocks\]$} $constraints -> clock_slew_limit]} {
+  verdict 0 "the constraints set no clock transition limit (set_max_transition -clock_path)"
+  set clock_slew_limit 0.0
+}
+if {[info exists ::env(CLOCK_MAX_SLEW)] && $::env(CLOCK_MAX_SLEW) ne ""} { set clock_slew_limit $::env(CLOCK_MAX_SLEW) }
+set slew_pins 0
+set worst_slew 0.0
+set worst_slew_pin ""
+set over 0
+foreach clock_port {clk apb_pclk} {
+  set queue [list [[$block findBTerm $clock_port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+      foreach output {X Y GCLK} {
+        set next [$inst findITerm $output]
+        if {$next ne "NULL" && [$next getNet] ne "NULL"} { lappend queue [$next getNet] }
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        verdict 0 "[get_full_name $pin] has no slew"
+        continue
+      }
+      incr slew_pins
+      if {$slew > $clock_slew_limit} { incr over }
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin [get_full_name $pin]
+      }
+    }
+  }
+}
+verdict [expr {$slew_pins > 0 && $over == 0}] [format "clock slew %.3f ns at %s, %d of %d clock network pins over %.3f ns" \
+  $worst_slew $worst_slew_pin $over $slew_pins $clock_slew_limit]
+
 # Report the trunk, the taps and the leaves against their budgets
 # The trunk ends at the input of each tap, the taps at the output of the last tap buffer,
 # and the leaves at the sinks. The budgets are the floorplan's plan, so they are reported

@@ -82,7 +82,8 @@ module scan_reference_flop (
   input  LOAD,
   input  VALUE,
   output Q,
-  output STATE
+  output STATE,
+  output IN_RESET
 );
 
   reg state;
@@ -95,5 +96,6 @@ module scan_reference_flop (
 
   assign Q = state;
   assign STATE = state;
+  assign IN_RESET = !RESET_B;
 
 endmodule

@@ -10,6 +10,9 @@ CHAINS = 12
 CLOCK_PORTS = ("clk", "apb_pclk")
 BALANCE = 0.95
 
+# Spare cells for metal-only changes are placed on no chain, with their inputs tied
+SPARE_PREFIX = "spare_"
+
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[\w$\[\]]+)\s*=\s*(\\\S+\s|[\w$\[\]']+)\s*;", re.M)
@@ -153,8 +156,11 @@ def main():
 
     pins, outputs = read_pins(args.models)
     netlist = Netlist(args.netlist, outputs)
-    scan_flops = {name for name, cell in netlist.cells.items() if "SCD" in pins[cell]}
-    print(f"scan_chains: {len(scan_flops)} scan flops")
+    spares = {name for name in netlist.cells if name.startswith(SPARE_PREFIX)}
+    spare_flops = {name for name in spares if "SCD" in pins[netlist.cells[name]]}
+    scan_flops = {name for name, cell in netlist.cells.items() if "SCD" in pins[cell]} - spare_flops
+    print(f"scan_chains: {len(scan_flops)} scan flops, {len(spares)} spare cells skipped (prefix {SPARE_PREFIX}), "
+          f"{len(spare_flops)} of them scan flops")
 
     # trace every chain from its scan input
     failures = []
@@ -184,6 +190,8 @@ def main():
         failures.append(f"scan flops on no chain: {len(missing)}, such as {sorted(missing)[0]}")
     if len(placed) != len(set(placed)):
         failures.append("a flop is on two chains")
+    for name in sorted(spare_flops & set(placed)):
+        failures.append(f"spare flop {name} is on a chain")
 
     # eleven chains on clk and one on apb_pclk, balanced
     domains = [domain for _, _, _, domain in chains]
@@ -211,7 +219,7 @@ def main():
     for failure in failures:
         print(f"scan_chains: FAIL {failure}")
     print(f"scan_chains: {'FAIL' if failures else 'pass'}, {len(placed)} of {len(scan_flops)} scan flops on "
-          f"{CHAINS} chains, {min(lengths)} to {longest} flops")
+          f"{CHAINS} chains, {min(lengths)} to {longest} flops, and {len(spare_flops)} spare scan flops on none")
     return 1 if failures else 0
 
 

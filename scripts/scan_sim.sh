@@ -30,17 +30,25 @@ fi
 python3 "$scripts/scan_reference.py" "$reference" chains.txt reference.v || status=1
 flops=$(wc -l < parity.txt)
 
-# Build the shift and capture bench. The C++ is compiled without
-# optimization, which saves 40 s of build for 4 s of run.
+# Give each flop its chance of a 1 in the biased patterns
+python3 "$scripts/scan_coverage.py" weights "$scripts/scan_bias.txt" chains.txt weights.txt profiles.args || status=1
+
+# Build the shift and capture bench. Only the evaluation code is optimized,
+# which adds about 30 s of build and saves about 70 s over 900 patterns.
 echo "scan_sim: building both netlists with Verilator"
 verilator --binary --timing -O1 -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -GFLOPS="$flops" \
-  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
   --top-module scan_tb --Mdir obj cells.v "$scripts/scan_cells.v" "$netlist" reference.v "$scripts/scan_tb.sv" \
   > verilator.log 2>&1 \
   || { tail -20 verilator.log; echo "scan_sim: FAIL, Verilator could not build the netlists"; exit 1; }
 
-# Run it, naming the flop of each wrong capture as the lines come
-./obj/Vscan_tb $(cat chains.args) +parity=parity.txt ${SCAN_PATTERNS:++patterns=$SCAN_PATTERNS} \
+# Run it, naming the flop of each wrong capture as the lines come. The seed
+# is fixed, so every run of one netlist loads the same patterns.
+seed=${SCAN_SEED:-1}
+echo "scan_sim: seed $seed"
+rm -f coverage.txt
+./obj/Vscan_tb $(cat chains.args profiles.args) +parity=parity.txt +weights=weights.txt +coverage=coverage.txt \
+  +verilator+seed+$seed ${SCAN_PATTERNS:++patterns=$SCAN_PATTERNS} \
   | grep --line-buffered '^scan_tb' \
   | awk 'NR == FNR { for (i = 2; i <= NF; i++) name[$1, i - 2] = $i; next }
       match($0, /chain [0-9]+ flop [0-9]+/) {
@@ -52,6 +60,11 @@ verilator --binary --timing -O1 -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTID
 if grep -q 'FAIL' simulation.log || ! grep -q '^scan_tb: pass, shift and capture$' simulation.log; then
   status=1
 fi
+
+# Every chain flop must capture 0 and 1, or be a listed constant
+constants=${SCAN_CONSTANTS:-$scripts/scan_constants.txt}
+echo "scan_sim: capture coverage against $constants"
+python3 "$scripts/scan_coverage.py" report chains.txt chains.args coverage.txt "$constants" || status=1
 
 if [ $status -ne 0 ]; then
   echo "scan_sim: FAIL on $netlist"

@@ -10,6 +10,8 @@ module scan_tb #(
   localparam int MARGIN = 64;
   localparam int MAX_CYCLES = 4096;
   localparam int MAX_REPORTS = 20;
+  localparam int MAX_PROFILES = 8;
+  localparam int TURNS = 64;
   localparam real PERIOD = 40.0;
 
   // inputs shared by both netlists
@@ -53,19 +55,22 @@ module scan_tb #(
   logic             reference_load = 1'b0;
   logic [FLOPS-1:0] reference_value = '0;
   logic [FLOPS-1:0] reference_state;
+  logic [FLOPS-1:0] reference_in_reset;
 
   int length [CHAINS];
   bit invert [CHAINS];
   bit on_apb [CHAINS];
   int offset [CHAINS];
   bit parity [FLOPS];
+  bit [8*MAX_PROFILES-1:0] weight [FLOPS];
   int cycles;
   int longest;
   bit pattern [CHAINS][MAX_CYCLES];
   bit observed [CHAINS][MAX_CYCLES];
   bit loaded [CHAINS][MAX_CYCLES];
   bit expected [CHAINS][MAX_CYCLES];
-  bit toggled [FLOPS];
+  bit fell [FLOPS];
+  bit rose [FLOPS];
   int failures = 0;
   int wrong_flops = 0;
   int wrong_outputs = 0;
@@ -73,6 +78,13 @@ module scan_tb #(
   int clocked = 0;
   int enabled = 0;
   int writes = 0;
+
+  // register offsets for the biased accesses
+  localparam logic [11:0] REGISTERS [20] = '{
+    12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C,
+    12'h040, 12'h044, 12'h048, 12'h04C, 12'h050, 12'h054, 12'h058, 12'h05C,
+    12'h060, 12'h064, 12'h068, 12'h06C
+  };
 
   // SRAM inputs at the capture edge: DLY, BIST_EN, MEN, WEN, REN, ADDR, DIN, BM
   typedef logic [76:0] access_t;
@@ -145,7 +157,8 @@ module scan_tb #(
     .scan_out(reference_scan_out),
     .reference_load(reference_load),
     .reference_value(reference_value),
-    .reference_state(reference_state)
+    .reference_state(reference_state),
+    .reference_in_reset(reference_in_reset)
   );
 
   // One cycle at 25 MHz: inputs change with both clocks low, clk rises a
@@ -210,8 +223,13 @@ module scan_tb #(
 
   initial begin
     int patterns;
+    int profiles;
     int checked;
+    int both;
+    int handle;
     string parity_file;
+    string weight_file;
+    string coverage_file;
 
     // chain lengths, inversions and domains from the netlist
     longest = 0;
@@ -231,12 +249,18 @@ module scan_tb #(
       $display("scan_tb: FAIL, %0d cycles exceed the bench's %0d", cycles, MAX_CYCLES);
       $finish;
     end
-    if (!$value$plusargs("patterns=%d", patterns)) patterns = 64;
     if (!$value$plusargs("parity=%s", parity_file)) begin
       $display("scan_tb: FAIL, no +parity=FILE given");
       $finish;
     end
     $readmemb(parity_file, parity);
+    if (!$value$plusargs("weights=%s", weight_file) || !$value$plusargs("profiles=%d", profiles) ||
+        !$value$plusargs("coverage=%s", coverage_file) || profiles < 1 || profiles > MAX_PROFILES) begin
+      $display("scan_tb: FAIL, no +weights=FILE, +profiles=1 to %0d or +coverage=FILE given", MAX_PROFILES);
+      $finish;
+    end
+    $readmemh(weight_file, weight);
+    if (!$value$plusargs("patterns=%d", patterns)) patterns = 2 * profiles * TURNS;
 
     // Give every chain its own random pattern
     for (int n = 0; n < CHAINS; n++) begin
@@ -276,14 +300,37 @@ module scan_tb #(
 
     // Capture: load a random state, take one edge of each clock with scan_en
     // low and compare what unloads with the reference netlist from the same state
-    $display("scan_tb: capturing %0d patterns of %0d flops against the reference netlist", patterns, FLOPS);
+    $display("scan_tb: capturing %0d patterns of %0d flops against the reference netlist, every second one biased",
+             patterns, FLOPS);
+    $display("scan_tb: the biased patterns take %0d weight profiles in turn", profiles);
     for (int number = 0; number <= patterns; number++) begin
       string reset_name;
       int changed;
+      bit biased;
+      int profile;
+      bit [15:0] turn;
+      string kind;
 
-      // choose each flop's state and the bits that put it there
+      // Choose each flop's state and the bits that put it there. Odd patterns
+      // load each flop with its chance of a 1 in one profile, to reach enables
+      // and counts that uniform states seldom give. A weight with bit 7 set
+      // loads instead bit [3:0] of the profile's turn, inverted by bit 6, so
+      // that successive turns step through every row and both polarities.
+      // With bit 5 also set it loads whether the turn modulo 16 is above
+      // [3:0], which puts a counter just below each of its carries in turn.
+      biased = number % 2 == 1;
+      profile = (number / 2) % profiles;
+      turn = (number / 2) / profiles;
+      kind = biased ? $sformatf(", profile %0d turn %0d", profile, turn) : "";
       for (int n = 0; n < CHAINS; n++) begin
-        for (int position = 0; position < length[n]; position++) loaded[n][position] = 1'($urandom);
+        for (int position = 0; position < length[n]; position++) begin
+          bit [7:0] chance;
+          chance = weight[offset[n] + position][8 * profile +: 8];
+          if (!biased) loaded[n][position] = 1'($urandom);
+          else if (chance[7] && chance[5]) loaded[n][position] = turn[3:0] > chance[3:0];
+          else if (chance[7]) loaded[n][position] = turn[chance[3:0]] ^ chance[6];
+          else loaded[n][position] = $urandom_range(99, 0) < 32'(chance);
+        end
         for (int c = 0; c < longest; c++) begin
           int position;
           position = longest - 1 - c;
@@ -321,12 +368,27 @@ module scan_tb #(
       apb_paddr = 12'($urandom);
       apb_pwdata = $urandom;
       memory_word = $urandom;
+
+      // A biased pattern runs the pipeline and accesses the next register in
+      // turn, in the access phase of a write or the setup phase of a read.
+      // Write data is mostly ones, to raise most bits of a register loaded
+      // with zeros. It offers a picture's first beat half of the time.
+      if (biased) begin
+        wr_ready = 1'b1;
+        apb_psel = 1'b1;
+        apb_penable = 1'($urandom);
+        apb_pwrite = apb_penable;
+        apb_pwdata = $urandom | $urandom | $urandom;
+        apb_paddr = REGISTERS[(number / 2) % 20];
+        if (1'($urandom)) in_hdr = {1'b1, 2'($urandom), 17'd0};
+      end
+
       reset_name = "";
-      if (number % 8 == 6) begin
+      if (number % 8 == 4) begin
         rst_n = 1'b0;
         reset_name = ", rst_n low";
       end
-      if (number % 8 == 7) begin
+      if (number % 8 == 6) begin
         apb_presetn = 1'b0;
         reset_name = ", apb_presetn low";
       end
@@ -359,27 +421,42 @@ module scan_tb #(
           $display("scan_tb: FAIL pattern %0d SRAM %s is clocked only in the reference", number, path);
         end
       end
+      // Count a change only in a flop whose reset pin was high, so that a
+      // captured 0 is the flop's own data and not its reset.
       changed = 0;
       for (int n = 0; n < CHAINS; n++) begin
         for (int position = 0; position < length[n]; position++) begin
-          expected[n][position] = reference_state[offset[n] + position];
-          if (expected[n][position] != loaded[n][position]) begin
+          int k;
+          k = offset[n] + position;
+          expected[n][position] = reference_state[k];
+          if (expected[n][position] != loaded[n][position] && !reference_in_reset[k]) begin
             changed++;
-            toggled[offset[n] + position] = 1'b1;
+            if (expected[n][position]) rose[k] = 1'b1;
+            else fell[k] = 1'b1;
           end
         end
       end
       rst_n = 1'b1;
       apb_presetn = 1'b1;
       scan_en = 1'b1;
-      $display("scan_tb: pattern %0d captured%s, %0d flops changed, %0d SRAMs clocked", number, reset_name, changed,
-               accesses[0].num());
+      $display("scan_tb: pattern %0d captured%s%s, %0d flops changed, %0d SRAMs clocked", number, kind, reset_name,
+               changed, accesses[0].num());
     end
 
-    // A capture that changes nothing would pass without testing anything
+    // Write which flops captured a 0 over a 1 and a 1 over a 0, for the
+    // per-chain figures. A capture that changes nothing would pass without
+    // testing anything.
     checked = 0;
-    for (int k = 0; k < FLOPS; k++) checked += int'(toggled[k]);
-    $display("scan_tb: %0d of %0d flops changed in at least one capture", checked, FLOPS);
+    both = 0;
+    handle = $fopen(coverage_file, "w");
+    for (int k = 0; k < FLOPS; k++) begin
+      $fdisplay(handle, "%0d%0d", fell[k], rose[k]);
+      checked += int'(fell[k] | rose[k]);
+      both += int'(fell[k] & rose[k]);
+    end
+    $fclose(handle);
+    $display("scan_tb: %0d of %0d flops changed in at least one capture, %0d captured both 0 and 1", checked, FLOPS,
+             both);
     $display("scan_tb: SRAM inputs compared at %0d capture edges, %0d enabled, %0d of them writes", clocked, enabled,
              writes);
     if (checked == 0) begin

@@ -15,6 +15,10 @@ gds = "$work/results/ihp-sg13g2/drw/$stage/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# data transition limit of the specification's section Transition limits, which both modes' constraints must set
+[timing]
+max_slew_ns = 1.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/drw_func.sdc"]
@@ -73,6 +77,14 @@ reason = "every write request carries a whole 32-bit word of four samples, so th
 
 [power]
 workload = "test=workload"
+
+# clock gate order checks
+# Sign-off's mutant copy is flat and keeps only the names of kit cells and
+# macros, so the checks watch clock gate enables instead of registers.
+[[extra_bench]]
+top = "drw_tb"
+files = ["tb/drw_tb_model.sv", "tb/drw_tb.sv", "tb/drw_gate_check.sv"]
+plusargs = ["+test=core_reset +seed=6", "+test=stalls +seed=4"]
 
 # hand-off views, committed as make views writes them
 [[rebuilt]]
