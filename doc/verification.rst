@@ -455,8 +455,9 @@ Own sign-off scripts
 --------------------
 
 Sign-off does not trace scan chains, does not simulate with unknown values, does not hold the clock tree to the
-specification's insertion and skew caps and does not judge the hand-off abstract's pin edges or the timing models
-against the layout, so five scripts in ``scripts/`` cover these. You run them with make through
+specification's insertion and skew caps or its clock transition limit, does not judge the hand-off abstract's pin
+edges or the timing models against the layout and does not look at spare cells, so six scripts in ``scripts/`` cover
+these. You run them with make through
 ``scripts/checks.mk``, each on a database or netlist that you name, and each prints its progress and ends with a line
 that says pass or FAIL. Every check has a second target that runs it on a bad input from ``tests/cases`` and passes
 only when the check refuses that input for the expected reason.
@@ -483,6 +484,10 @@ only when the check refuses that input for the expected reason.
    * - ``clock-check``
      - ``CLOCK_DB`` (``4_cts.odb``), with ``CLOCK_SPEF`` if you have one
      - the limits in ``clock_tight_limits.mk``, and ``3_place.odb``, which has no tree (``clock-check-case``)
+   * - ``spare-report``
+     - ``SPARE_DB`` (the ECO stage's ``6_final.odb``) and the spare settings of ``flow/config.mk``
+     - ``spare_bad_cells.py`` connects a spare inverter's output to a spare NAND input and removes a spare
+       multiplexer in a copy of the database (``spare-report-case``)
    * - ``lef-check``
      - the views in ``CHECKS_VIEWS`` (``build/views``): ``drw.lef`` against ``drw.gds`` and ``drw.v``
      - ``lef_moved_pin.py`` moves ``wr_valid`` to the west edge and obstructs TopMetal2 in a copy of the abstract
@@ -496,8 +501,10 @@ only when the check refuses that input for the expected reason.
 The default databases are those of the flow under ``build/flow/results/ihp-sg13g2/drw/base``. Work files go to
 ``build/scripts``. ``make test`` runs the scan targets on ``3_3_place_gp.odb``. ``make signoff`` runs ``scan-sim``
 and ``clock-check`` on the final database (``clock-check`` with that database's SPEF) and ``xcheck`` on the RTL. It
-also runs ``lef-check`` and ``port-timing`` with their bad inputs on the views that it writes, since CI builds no
-routed database.
+also runs ``lef-check`` and ``port-timing`` with their bad inputs on the views that it writes, and ``spare-report``
+with its bad input on the final database, since CI builds no routed database. ``make slew-report`` prints the
+transition distribution at the slow corner (counts over 0.5, 0.7 and 1.0 ns, the ten worst data and clock pins)
+and judges nothing.
 
 Scan shift and capture simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -644,8 +651,12 @@ at that flop and at no other. On ``3_place.odb`` of run 22's flow the gate is ``
 ``u_cfg_sync.cfg[255]``, and the capture fails in the 784 patterns without a core reset.
 
 ``scan_constants_bad.py`` leaves the first flop out of a copy of ``scan_constants.txt`` and lists the first flop of
-chain 0 as a constant. ``scan-constants-case`` passes only when the coverage check fails on exactly these two flops,
-with the shift and capture passing.
+chain 0 as a constant. ``scan-constants-case`` runs the coverage check on the capture record of the last
+``make scan-sim`` with that copy, and passes only when the check fails on exactly these two flops.
+
+The chain check skips the spare cells (names beginning ``spare_``), counts them and fails when a spare flop is on a
+chain. ``scan_spare_flop.py`` renames the tenth flop of chain 7 as a spare in a copy of the netlist, and
+``scan-spare-case`` passes only when the chain check names that spare on a chain.
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -727,9 +738,18 @@ the clock edge at the driving cell that the constraints put on the pin, so it in
    * - port registers from the mean arrival of every ``clk`` flop
      - 0.5 ns
      - ``CLOCK_MAX_PORT_OFFSET``
+   * - transition at every input pin of the ``clk`` and ``apb_pclk`` networks
+     - the constraints' ``set_max_transition -clock_path`` (0.22 ns)
+     - ``CLOCK_MAX_SLEW``
    * - largest fanout of a clock net, to tell a built tree
      - 32
      -
+
+The clock transition item stands in for sign-off here. OpenSTA applies a clock's ``-clock_path`` limit only while
+the clock is ideal, so once the tree is propagated sign-off's electrical check holds the clock network to the 1.0 ns
+data limit, and its clock check holds only the flop and SRAM clock pins, at the typical corner. A session on run
+23's ECO database showed it: with 0.335 ns at a flop's clock pin and the constraints' 0.22 ns clock limit,
+``report_check_types -max_slew`` listed no violation. The check fails when the constraints set no clock limit.
 
 The port registers are the flops that the block inputs and ``wr_ready`` reach and the flops that drive ``in_ready`` and
 the write port. The check also fails when ``clk`` reaches a pin that is neither a sink nor a tree cell, or when any SRAM
@@ -882,11 +902,25 @@ is now written with the specified driver on each data input, and the driver's de
 out of the checks. The test has passed at both corners since run 18's ECO database, and the figures of run 20 are
 given above. The correction holds for ``sg13g2_buf_4`` as the driver, the one that the specification gives.
 
+Spare cells
+~~~~~~~~~~~
+
+``scripts/spare_report.py`` reads the database in OpenROAD's Python and the planned clusters from the settings
+``DRW_SPARE_CLUSTERS``, ``DRW_SPARE_MIX`` and ``DRW_TIE_FANOUT`` in ``flow/config.mk``. It fails when a cluster lacks a
+planned cell or holds one too many, when a spare's output reaches any other pin or port, when a spare's input is not
+on a tie-low net that only a tie cell of its own cluster drives, when a tie cell drives more than eight pins or a pin
+outside its cluster, and when a spare is not fixed (``FIRM``) or not ``dont_touch``. It writes ``spares.txt`` with
+every spare's type, location and nearest unit, where the unit of each placed cell comes from ``flow/units.py``, and
+for each cluster the nearest ``clk`` leaf net with fewer than eight clock pins, which a metal change can take. It also
+prints each unit's share of the placed cells beside its share of the clusters.
+
 Not covered by these scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Fault coverage of the scan patterns. The capture test compares 64 random patterns against the synthesized netlist,
-  and in run 20, 31% of the flops never changed in them. Which enables hold them has not been analysed.
+* Fault coverage of the scan patterns. The capture test shows that every flop but the listed constant captures both
+  values, which is not a stuck-at figure for the logic between the flops. The bias rules follow synthesized names and
+  bit positions, so after a new synthesis a rule that still matches but means another bit would show only as lost
+  coverage, and part of the vertical window's coverage comes from the random patterns, not from a rule.
 * Capture in any other order than one ``clk`` edge followed by one ``apb_pclk`` edge, capture with ``test_mode`` at 0,
   and any delay. Both netlists are simulated with zero delays and the same cell models, so a fault in a model is not
   seen.

@@ -140,8 +140,9 @@ puts "clock: $split clock nets split to the fanout limit"
 # Repair the slow edges of the clock networks
 # The constraints hold every clock pin to 0.22 ns at the slow corner, and placement parasitics read
 # long leaves up to 1.6 times faster than their routed wires, so the repair works to 0.13 ns here.
-# A buffer is sized up, a gate's single buffer moves beside the gate, and a net behind a
-# sg13g2_buf_16 or a gate gets a sg13g2_buf_8 for its far half.
+# A buffer is sized up, a gate's single buffer moves beside the gate, and a leaf of flops or SRAMs
+# behind a sg13g2_buf_16 or a gate gets a sg13g2_buf_8 for its far half. Nets that feed the tree's
+# own buffers and gates keep their shape, since their loads lie apart.
 set ::clock_slew_limit 0.13
 proc ::repair_clock_slews {label} {
   set block [ord::get_db_block]
@@ -194,8 +195,13 @@ proc ::repair_clock_slews {label} {
         continue
       }
 
-      # Buffer the far half of the loads
+      # Buffer the far half of a leaf
       if {[llength $loads] < 2} continue
+      set leaf 1
+      foreach iterm $loads {
+        if {[[$iterm getMTerm] getName] ni {CLK A_CLK} || [[$iterm getInst] findITerm GCLK] ne "NULL"} { set leaf 0 }
+      }
+      if {!$leaf} continue
       set ordered [lsort -integer -index 1 [lmap iterm $loads {
         lassign [[$iterm getInst] getLocation] x y
         list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y
