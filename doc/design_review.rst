@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers it. Runs named ``test=...`` are runs of the
 top-level testbench (see *Bukoba-DRW verification*). Rows V1 to V4 come from a second reading of the plan and the
-requirements. Row C1 is a change made after the RTL freeze.
+requirements. Row C1 is a change made after the RTL freeze. Rows C2 to C4 are changes of release 1.1, which keeps
+the RTL of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +136,30 @@ requirements. Row C1 is a change made after the RTL freeze.
      - every bench run, with ``test=pitches`` and the cases ``pitch_*`` for pitches up to 0xFFFC and addresses that
        wrap past 2^32, the coverage and mutant checks of sign-off, and ``make xcheck``. Its timing after the clock tree
        and routing is not measured yet.
+
+   * - C2
+     - Both modes' constraints left the transition limit at the kit's default of 2.507 ns. Run 22's ECO database had
+       1,011 data pins over 1.0 ns at slow, the worst 2.441 ns on the enable of
+       ``u_vfilt.u_read_gate.u_cell_core_2`` (``sg13g2_nor3_1`` driving 126 fF), a third of the ``clk`` period in one
+       edge and past the kit's last but one table index.
+     - medium
+     - 1.0 ns on data pins and 0.22 ns on the clock network in both modes' constraints and the hand-off constraints
+       (*Bukoba-DRW specification*, section *Transition limits*). Fanout trees start at ``sg13g2_buf_2``, and
+       repair keeps a fifth of the limit in hand.
+     - sign-off's ``sdc`` and ``electrical`` checks, ``make slew-report`` before and after (run 23), and the release
+       run of 1.1
+   * - C3
+     - With the clock limit set, run 23 found 11 clock pins over 0.22 ns at slow (0.335 ns behind a balancing
+       ``sg13g2_buf_2``, 0.257 ns at a clock gate driving a distant buffer). OpenSTA applies a clock's
+       ``-clock_path`` limit only while the clock is ideal, so sign-off's electrical check did not see them.
+     - medium
+     - The clock step repairs both clock networks to 0.13 ns on placement parasitics before and after balancing.
+       ``make clock-check`` holds every clock network pin to the constraints' clock limit.
+     - ``make clock-check`` and ``clock-check-case`` (``CLOCK_MAX_SLEW``), in the release run of 1.1
+   * - C4
+     - The block had no spare cells, so any logic change after tape-out needed new base layers.
+     - low
+     - 336 spare cells in 28 clusters, tied low, fixed and ``dont_touch`` (*Bukoba-DRW specification*, section
+       *Spare cells*), with a procedure for a metal-only change.
+     - ``make spare-report`` and ``spare-report-case``, the scan chain check's spare rule (``scan-spare-case``),
+       and sign-off's ``equiv``, ``gatesim`` and ``lvs`` checks on the final netlist with the spares

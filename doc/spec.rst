@@ -341,6 +341,11 @@ The resizer works to these limits at placement and global route with a fifth of 
 fanout trees, the scan enable's and the resets' among them, from ``sg13g2_buf_2`` up. ``sg13g2_buf_1`` is kept out of
 every repair. The ECO round sizes up the driver of any pin that still breaks a limit on the extracted parasitics.
 
+Note that OpenSTA applies a clock's ``-clock_path`` limit only while the clock is ideal. With the tree propagated,
+sign-off's electrical check holds the clock network to the data limit, so ``make clock-check`` holds every input pin of
+both clock networks to the clock limit that the constraints set. The clock step repairs the tree to 0.13 ns on
+placement parasitics, since those read long leaves up to 1.6 times faster than the routed wires.
+
 Spare cells
 -----------
 

@@ -451,6 +451,13 @@ run above, the log of mutant 109 shows:
    gate check: armed at cycle 1, 26 links over 108 clock gates
    [150000] %Error: drw_gate_check.sv:183: Assertion failed in drw_tb.dut.u_gate_check.unnamedblk5.unnamedblk9: gate check: cycle 21: u_vfilt.u_third_gate.u_cell enabled with no enable of u_vfilt.u_second_gate.u_cell since its last
 
+The checks have limits. Their rules are one-sided: they catch a gate that fires without the stage before it, not one
+that fails to fire, which shows at the ports instead. The checker names the clock gates by their instance paths and
+copies the three-flop core reset synchronizer, so a renamed gate fails the gate-names rule but a changed synchronizer
+needs the checker changed by hand. ``make bench-lanes2`` does not build the checks, so at ``LANES`` = 2 they ran only
+in the one run above. The gate-names rule was seen to fail on the misspelled copy once, and that copy is not kept as
+a case.
+
 Own sign-off scripts
 --------------------
 

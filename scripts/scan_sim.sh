@@ -22,7 +22,7 @@ status=0
 python3 "$scripts/scan_chains.py" "$netlist" --models cells.v "$scripts/scan_cells.v" \
   --plusargs chains.args --chains chains.txt --parity parity.txt || status=1
 if [ "$4" = "--chains-only" ]; then
-  exit 0
+  exit $status
 fi
 
 # Number the reference's flops as on the chains
