@@ -2,12 +2,12 @@
 
 # Written by flow/views_sdc.tcl from constraints/drw_shift.sdc. Each port delay counts from the clock
 # arrival at the register nearest the mean arrival of ihp-sg13g2/drw/eco/6_final.odb at the fast corner.
-# apb_pclk: mean 0.3644 ns, register u_apb_regs.regs[261]$_DFF_P_/CLK
-set apb_pclk_arrival_early 0.3462
-set apb_pclk_arrival_late 0.3827
-# clk: mean 0.8008 ns, register u_col_store.g_row[9].row_q[27]$_DFF_P_/CLK
-set clk_arrival_early 0.7608
-set clk_arrival_late 0.8408
+# apb_pclk: mean 0.3662 ns, register u_apb_regs.regs[233]$_DFF_P_/CLK
+set apb_pclk_arrival_early 0.3479
+set apb_pclk_arrival_late 0.3845
+# clk: mean 0.7970 ns, register u_vfilt.g_lane[3].u_lane.outer_product_q[8]$_DFF_P_/CLK
+set clk_arrival_early 0.7572
+set clk_arrival_late 0.8369
 
 # core clock
 set shift_period 40.0
@@ -31,6 +31,13 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {wr_valid wr_addr[*] wr_data[*]}]
 set_max_fanout 8 [current_design]
+
+# transition limits
+# Data pins stay within 1.0 ns at every corner, under a seventh of the clk period and inside the
+# kit's delay tables. The clock network is held to 0.22 ns, which keeps every flop and SRAM clock
+# pin under 150 ps at the typical corner, since the kit's slow edges are about 1.5 times the typical.
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.22 [all_clocks]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
