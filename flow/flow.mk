@@ -40,7 +40,7 @@ floorplan: synth
 	@$(call flow_gate,floorplan,$(FLOW_RESULTS)/2_floorplan.odb)
 
 gplace: floorplan
-	@$(FLOW_STAGE) gplace --after floorplan --inputs $(addprefix $(DRW_ROOT)/flow/, scan_stitch.tcl pin_registers.tcl channels.tcl gather.tcl fences.tcl spares.tcl) \
+	@$(FLOW_STAGE) gplace --after floorplan --inputs $(addprefix $(DRW_ROOT)/flow/, scan_stitch.tcl pin_registers.tcl channels.tcl gather.tcl fences.tcl spares.tcl dont_use.tcl) \
 	  --settings $(FLOW_SETTINGS):setup,placement --outputs $(FLOW_RESULTS)/3_3_place_gp.odb \
 	  -- $(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@$(call flow_gate,gplace,$(FLOW_RESULTS)/3_3_place_gp.odb)

@@ -1,5 +1,8 @@
 # Registers at their pins
 
+# Keep sg13g2_buf_1 out of the buffer trees that timing-driven global placement keeps
+source [file join [file dirname [info script]] dont_use.tcl]
+
 # Share these with the procedures below, since the flow sources this file inside a procedure
 global block reach blocked taken held
 
