@@ -6,9 +6,9 @@ edge, write requests to the frame-store queue leave on the east edge, and the AP
 north edge. The core clock enters at the southwest corner. This page gives what you need to place the block in the SoC
 and close it at the top level. Port behaviour and registers are in *Bukoba-DRW interface*.
 
-The figures below come from run 20, a ``make signoff`` on a clean checkout. Its ECO database
-(``build/flow/results/ihp-sg13g2/drw/eco/6_final.odb``) was judged by sign-off and by the project's own scripts, and
-the committed views were written from it.
+The figures below belong to the views of release 1.1, which run 24 wrote from its ECO database
+(``build/flow/results/ihp-sg13g2/drw/eco/6_final.odb``). Figures marked run 20 are those of release 1.0 where the
+release 1.1 flow left them unchanged (the outline, layers and pins).
 
 Outline and layers
 ------------------
@@ -120,7 +120,7 @@ Views
 
 ``make views`` writes the hand-off views under ``build/views/``, and ``make run-views VIEWS_SOURCE=FOLDER`` writes
 them from a routed database that is already built. The abstract, the timing models and the constraints are also
-committed under ``views/``. Those copies were written by run 20 from its ECO database.
+committed under ``views/``. Those copies were written by run 24 from its ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +141,8 @@ committed under ``views/``. Those copies were written by run 20 from its ECO dat
    * - ``drw_slow.spef``, ``drw_fast.spef``
      - parasitics at the maximum RC (slow) and the minimum RC (fast)
    * - ``drw_func_slow.sdc``, ``drw_func_fast.sdc``, ``drw_shift_slow.sdc``, ``drw_shift_fast.sdc``
-     - the block's constraints by mode and corner, which read without any helper
+     - the block's constraints by mode and corner, which read without any helper, with the transition limits of
+       1.0 ns on data pins and 0.22 ns on the clock network
 
 The abstract shows TopMetal1 as it is drawn. It holds nothing but the supply stripes, so it has no obstruction of its
 own. Keep the SoC's wires over the block on TopMetal2, which the block leaves empty.
@@ -169,24 +170,24 @@ extraction and 5% derates.
      - from
    * - ``clk``
      - slow
-     - 1.769 ns
-     - 1.556 ns
-     - run 20, sign-off
+     - 1.757 ns
+     - 1.447 ns
+     - run 24, sign-off
    * - ``clk``
      - fast
-     - 0.801 ns
-     - 0.904 ns
-     - run 20, sign-off
+     - 0.797 ns
+     - 0.660 ns
+     - run 24, sign-off
    * - ``apb_pclk``
      - slow
-     - 0.829 ns
-     - 0.695 ns
-     - run 20, sign-off
+     - 0.834 ns
+     - 0.712 ns
+     - run 24, sign-off
    * - ``apb_pclk``
      - fast
-     - 0.364 ns
-     - 0.302 ns
-     - run 20, sign-off
+     - 0.366 ns
+     - 0.311 ns
+     - run 24, sign-off
 
 These arrivals count from an ``sg13g2_buf_4`` that drives the clock pin, as the constraints specify for every
 input. Without that driver, the reference registers' late arrival is 0.058 ns (``clk``) and 0.134 ns (``apb_pclk``)
@@ -206,27 +207,31 @@ together with the three parts of the tree against the budgets of *Bukoba-DRW flo
      - limit or budget
      - from
    * - latest ``clk`` arrival
-     - 2.035 ns
+     - 2.105 ns
      - 2.7 ns
-     - run 20, ``make clock-check``
+     - run 24, ``make clock-check``
    * - skew
-     - 0.411 ns
+     - 0.569 ns
      - 0.6 ns
-     - run 20, ``make clock-check``
+     - run 24, ``make clock-check``
    * - trunk, from the pin to the taps
-     - 0.737 ns
+     - 0.757 ns
      - 0.8 ns
-     - run 20, ``make clock-check``
+     - run 24, ``make clock-check``
    * - taps
-     - 0.450 ns
+     - 0.470 ns
      - 0.5 ns
-     - run 20, ``make clock-check``
+     - run 24, ``make clock-check``
    * - leaves, to the flop and SRAM clock pins
-     - 0.960 ns
+     - 0.988 ns
      - 1.0 ns
-     - run 20, ``make clock-check``
+     - run 24, ``make clock-check``
+   * - transition at any pin of either clock network
+     - 0.177 ns
+     - 0.22 ns
+     - run 24, ``make clock-check``
 
-Run 20 ran the check on its ECO database with the flow's own extraction of that database.
+Run 24 ran the check on its ECO database with the slow SPEF of its views.
 
 Port budgets
 ------------
@@ -311,8 +316,8 @@ core reset are in *Bukoba-DRW interface*, section *Resets*.
 The block's own constraints put each port delay on the clock arrival at the register nearest the mean arrival of the
 block's registers. The hand-off constraints give that arrival as two numbers for each clock, the early and the late
 arrival with the 5% derates, and count every ``-max`` delay from the late one and every ``-min`` delay from the early
-one. ``make port-timing`` times the flat block with both forms, and in run 20 it found the port slacks equal within
-0.1 ps in both modes at both corners.
+one. ``make port-timing`` times the flat block with both forms, and on run 24's views it found the port slacks equal
+within 0.2 ps in both modes at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -326,21 +331,21 @@ one. ``make port-timing`` times the flat block with both forms, and in run 20 it
      - early
      - late
    * - slow
-     - 1.7691 ns
-     - 1.6806 ns
-     - 1.8575 ns
-     - 0.8291 ns
-     - 0.7877 ns
-     - 0.8706 ns
+     - 1.7568 ns
+     - 1.6690 ns
+     - 1.8447 ns
+     - 0.8342 ns
+     - 0.7925 ns
+     - 0.8759 ns
    * - fast
-     - 0.8008 ns
-     - 0.7608 ns
-     - 0.8408 ns
-     - 0.3644 ns
-     - 0.3462 ns
-     - 0.3827 ns
+     - 0.7970 ns
+     - 0.7572 ns
+     - 0.8369 ns
+     - 0.3662 ns
+     - 0.3479 ns
+     - 0.3845 ns
 
-These figures stand in the header of each constraint file that run 20 wrote from its ECO database.
+These figures stand in the header of each constraint file that run 24 wrote from its ECO database.
 
 Timing models
 -------------
@@ -360,15 +365,15 @@ the earliest for hold. Only ``in_ready``, the AND of two registers, has them.
      - slow
      - fast
    * - ``clk``, earliest and latest rise
-     - 1.50217 ns, 1.90644 ns
-     - 0.68197 ns, 0.88496 ns
+     - 1.39286 ns, 1.92582 ns
+     - 0.64066 ns, 0.89868 ns
    * - ``apb_pclk``, earliest and latest rise
-     - 0.56918 ns, 0.72025 ns
-     - 0.26447 ns, 0.33575 ns
+     - 0.57873 ns, 0.71775 ns
+     - 0.27138 ns, 0.33868 ns
 
-The figures are those of the models that run 20 wrote. ``make port-timing`` compares every arc with the flat block at
-the same corner. On run 20's ECO database all 520 arcs at each corner agree within 3.6 ps at slow and 3.1 ps at fast
-(the test's tolerance is 10 ps).
+The figures are those of the models that run 24 wrote. ``make port-timing`` compares every arc with the flat block at
+the same corner. On run 24's views all 520 arcs at each corner agree within 2.5 ps at slow and 3.9 ps at fast (the
+test's tolerance is 10 ps).
 
 Power
 -----
@@ -399,6 +404,14 @@ own drop was computed with ideal supplies at its TopMetal1 pins, at 1.2 V and wi
      - 0.10% (1.26 mV)
      - 2.90% (34.7 mV)
      - run 20, sign-off
+
+Spare cells
+-----------
+
+The block carries 336 spare cells in 28 clusters for metal-only changes, with their inputs tied low and their outputs
+open (*Bukoba-DRW specification*, section *Spare cells*). They are in the netlist and the GDS, named ``spare_*``, on
+no scan chain, and the timing models do not see them. A change that uses them alters the block's layers from Metal1
+up and keeps the base layers, so the block's outline, pins and abstract stay as they are.
 
 Test
 ----

@@ -66,4 +66,28 @@ foreach class {data clock} thresholds {{0.5 0.7 1.0} {0.15 0.22}} {
     puts [format "slew_report:   %-60s %-18s %.3f ns" {*}$entry]
   }
 }
+# Count the buffers of the scan enable's fanout tree by cell, with its depth
+set queue [list [list [[$block findBTerm scan_en] getNet] 0]]
+set buffers [dict create]
+set depth 0
+set loads 0
+while {[llength $queue]} {
+  set queue [lassign $queue entry]
+  lassign $entry net level
+  if {$level > $depth} { set depth $level }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm X]
+    if {[string match sg13g2_buf_* $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      dict incr buffers $master
+      lappend queue [list [$output getNet] [expr {$level + 1}]]
+    } else {
+      incr loads
+    }
+  }
+}
+set counts [lmap master [lsort -dictionary [dict keys $buffers]] { format "%s %d" $master [dict get $buffers $master] }]
+puts "slew_report: scan_en tree, $loads loads through [join $counts {, }], $depth buffer levels"
 puts "slew_report: done"
