@@ -146,8 +146,8 @@ the RTL of release 1.0.
      - 1.0 ns on data pins and 0.22 ns on the clock network in both modes' constraints and the hand-off constraints
        (*Bukoba-DRW specification*, section *Transition limits*). Fanout trees start at ``sg13g2_buf_2``, and
        repair keeps a fifth of the limit in hand.
-     - sign-off's ``sdc`` and ``electrical`` checks, ``make slew-report`` before and after (run 23), and the release
-       run of 1.1
+     - sign-off's ``sdc`` and ``electrical`` checks and ``make slew-report``, before and after in runs 23 and 25
+       (no data pin over 1.0 ns in the release run of 1.1)
    * - C3
      - With the clock limit set, run 23 found 11 clock pins over 0.22 ns at slow (0.335 ns behind a balancing
        ``sg13g2_buf_2``, 0.257 ns at a clock gate driving a distant buffer). OpenSTA applies a clock's
@@ -155,11 +155,12 @@ the RTL of release 1.0.
      - medium
      - The clock step repairs both clock networks to 0.13 ns on placement parasitics before and after balancing.
        ``make clock-check`` holds every clock network pin to the constraints' clock limit.
-     - ``make clock-check`` and ``clock-check-case`` (``CLOCK_MAX_SLEW``), in the release run of 1.1
+     - ``make clock-check`` and ``clock-check-case`` (``CLOCK_MAX_SLEW``); run 25 read 0.171 ns at worst
    * - C4
      - The block had no spare cells, so any logic change after tape-out needed new base layers.
      - low
      - 336 spare cells in 28 clusters, tied low, fixed and ``dont_touch`` (*Bukoba-DRW specification*, section
        *Spare cells*), with a procedure for a metal-only change.
      - ``make spare-report`` and ``spare-report-case``, the scan chain check's spare rule (``scan-spare-case``),
-       and sign-off's ``equiv``, ``gatesim`` and ``lvs`` checks on the final netlist with the spares
+       and sign-off's ``equiv``, ``gatesim``, ``lvs`` and ``drc`` checks on the layout with the spares (runs 23
+       and 25)

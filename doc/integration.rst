@@ -7,8 +7,9 @@ north edge. The core clock enters at the southwest corner. This page gives what 
 and close it at the top level. Port behaviour and registers are in *Bukoba-DRW interface*.
 
 The figures below belong to the views of release 1.1, which run 24 wrote from its ECO database
-(``build/flow/results/ihp-sg13g2/drw/eco/6_final.odb``). Figures marked run 20 are those of release 1.0 where the
-release 1.1 flow left them unchanged (the outline, layers and pins).
+(``build/flow/results/ihp-sg13g2/drw/eco/6_final.odb``). Figures marked run 25 come from the release run of 1.1,
+which rebuilt those views equal. Figures marked run 20 are those of release 1.0 where the release 1.1 flow left them
+unchanged (the outline, layers and pins).
 
 Outline and layers
 ------------------
@@ -386,7 +387,7 @@ cross the stripes.
 The specification's static IR drop limit of 3% per rail covers the block and the SoC grid together, because their
 drops add. The block's
 own drop was computed with ideal supplies at its TopMetal1 pins, at 1.2 V and with the power of the bench workload
-(55.04 mW at the typical corner, run 20). The rest of the 3% is left to your grid up to those pins.
+(56.17 mW at the typical corner, run 25). The rest of the 3% is left to your grid up to those pins.
 
 .. list-table::
    :header-rows: 1
@@ -397,13 +398,13 @@ own drop was computed with ideal supplies at its TopMetal1 pins, at 1.2 V and wi
      - left to the SoC
      - from
    * - ``VDD``
-     - 0.10% (1.23 mV)
+     - 0.10% (1.15 mV)
      - 2.90% (34.8 mV)
-     - run 20, sign-off
+     - run 25, sign-off
    * - ``VSS``
-     - 0.10% (1.26 mV)
-     - 2.90% (34.7 mV)
-     - run 20, sign-off
+     - 0.11% (1.27 mV)
+     - 2.89% (34.7 mV)
+     - run 25, sign-off
 
 Spare cells
 -----------
@@ -432,15 +433,15 @@ one clock only, with no lock-up latch.
    * - 0 to 4 and 6 to 9
      - ``clk``
      - 472
-     - run 20, ``make scan-sim``
+     - run 25, ``make scan-sim``
    * - 5 and 10
      - ``clk``
      - 473
-     - run 20, ``make scan-sim``
+     - run 25, ``make scan-sim``
    * - 11
      - ``apb_pclk``
      - 472
-     - run 20, ``make scan-sim``
+     - run 25, ``make scan-sim``
 
 A load therefore takes 473 shift cycles. ``scan_en`` and ``test_mode`` are timed against ``clk``, so their paths to
 the ``apb_pclk`` registers cross clock domains. Change them while both clocks are stopped.

@@ -1,5 +1,150 @@
-Bukoba-DRW release 1.0
-======================
+Bukoba-DRW release notes
+========================
+
+Each release of ``drw`` is a commit whose plain ``make signoff`` from a clean checkout ended ``SIGNOFF PASS``, with the
+project's own scripts passing, and whose whole ``signoff run signoff/drw.toml --release`` passed on the same build.
+The newest release comes first.
+
+Release 1.1
+-----------
+
+Release 1.1 of ``drw`` is commit ``a4dc851``. It keeps the RTL, the outline, the pins and the abstract of release
+1.0, and changes the constraints, the flow and the checks:
+
+* Both modes' constraints hold data pins to 1.0 ns and the clock network to 0.22 ns at every corner
+  (*Bukoba-DRW specification*, section *Transition limits*). Repair keeps ``sg13g2_buf_1`` out of the placement
+  stage, the clock step and global route, with a fifth of the slew limit in hand.
+* The clock step repairs the edges of both clock networks, before and after balancing, and ``make clock-check`` holds
+  every clock network pin to the constraints' clock limit.
+* 336 spare cells in 28 clusters, with ``make spare-report`` (*Bukoba-DRW specification*, section *Spare cells*).
+* Clock gate order checks as an extra bench, which catch mutants 23, 108 and 109 (*Bukoba-DRW verification*,
+  section *Clock gate checks*).
+* A scan capture test of 896 patterns in which every flop captures both 0 and 1 or is a listed constant.
+
+Release run
+~~~~~~~~~~~
+
+The release run, run 25, is a plain ``make signoff`` on a clean checkout of ``a4dc851``, with an empty build folder
+and 8 threads. It stamped the input digests of run 24 at every stage and repeated that run's flow, ECO round and
+views exactly, and its sign-off step compared the figures with ``runs/signoff.csv`` (written from run 24) and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS drw: 32 passed; not applicable: frozen, levels
+   signoff: done on the eco database, failed: none
+
+Its DRC ran the kit's extra rules and found no marker. It then ran the project's own scripts on the ECO database,
+and each passed and refused its bad input: the scan shift and capture simulation, the four-state reset check, the
+clock check, the abstract check, the port timing of the models and the spare report. The whole ``signoff run
+signoff/drw.toml -D stage=eco --release`` on the same build also passed, with the same 32 checks.
+
+Views
+~~~~~
+
+The small views are committed under ``views/``, written by run 24 from its ECO database in ``a938c62``, and run 25's
+``rebuilt`` check found its own equal to them. The abstract is equal to release 1.0's. The four constraint files now
+carry the transition limits, and the timing models follow the 1.1 layout. *Integrating Bukoba-DRW* gives their
+figures.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1, run 25
+     - release 1.0, run 22
+   * - setup WNS, functional mode
+     - +0.111 ns at slow, +1.923 ns at typical, +2.750 ns at fast
+     - +0.082, +1.728, +2.623 ns
+   * - setup WNS, shift mode
+     - +0.864 ns at slow
+     - +0.701 ns
+   * - hold WNS, both modes
+     - +0.043 ns at fast, +0.109 ns at typical, +0.118 ns at slow
+     - +0.066, +0.128, +0.168 ns
+   * - clock insertion and skew of ``clk`` at slow (``make clock-check``)
+     - 2.049 ns and 0.549 ns against 2.7 ns and 0.6 ns
+     - 2.035 and 0.411 ns
+   * - clock-pin slew at typical
+     - 102.3 ps against 150 ps
+     - 95.7 ps
+   * - port registers of ``clk`` from the mean arrival
+     - within 0.310 ns, against 0.5 ns
+     - 0.213 ns
+   * - worst transition at slow (``make slew-report``)
+     - 0.980 ns on a data pin, 0.177 ns on the clock network
+     - 2.441 ns, 0.228 ns
+   * - data pins over 0.7 ns at slow
+     - 628
+     - 2,246
+   * - capacitance and fanout
+     - no pin over
+     - no pin over
+   * - global route
+     - 27.21% of capacity, no overflow
+     - 27.04%
+   * - DRC, LVS, antennas, router markers
+     - none (the main deck and the extra rules)
+     - none
+   * - static IR drop
+     - 0.106% (VSS) and 0.096% (VDD) against 3%
+     - 0.105% and 0.102%
+   * - power on the bench workload at typical
+     - 56.17 mW
+     - 55.04 mW
+   * - placed cells, without fill
+     - 33,763, of them 336 spare cells and 112 of their tie cells (33,315 without them)
+     - 33,093
+   * - cell area and utilization of the core
+     - 696,898 um2, 61.40%
+     - 685,555 um2, 60.76%
+   * - mutants caught, drawn and in control logic
+     - 28 of 30 and 18 of 20 by the main bench; 29 and 20 with the clock gate checks
+     - 28 and 18
+   * - scan capture
+     - 896 patterns; 5,665 of 5,666 flops captured 0 and 1, one listed constant
+     - 64 patterns; 69% of the flops changed
+   * - port timing of the models
+     - 520 arcs a corner, within 2.5 ps at slow and 3.9 ps at fast
+     - within 3.6 and 3.1 ps
+
+Listed misses
+~~~~~~~~~~~~~
+
+None. ``signoff/pending`` is empty, and no own check failed.
+
+Known limits
+~~~~~~~~~~~~
+
+These are the limits and weaknesses of release 1.1 that the project knows of. None of them fails a check.
+
+* The scan enable's fanout tree holds 903 ``sg13g2_buf_1`` of its 982 buffers, ten levels deep, and 101 reset nets
+  are driven by one (run 25). The resizer inside timing-driven global placement builds them before the
+  placement stage's hook keeps the cell out. Every pin is within the 1.0 ns limit (the worst 0.980 ns). Commit
+  ``7e7dec9`` keeps the cell out of global placement as well; it is not released (run 26).
+* The ``clk`` skew is 0.569 ns against the 0.6 ns cap. The clock step sizes up a balancing buffer whose leaf is too
+  slow after the balancing, which makes that leaf early again (the earliest flops are those of run 23's slow leaf).
+* Sign-off's electrical check does not see the clock network's 0.22 ns limit, because OpenSTA applies a clock's
+  ``-clock_path`` limit only while the clock is ideal. ``make clock-check`` stands in for it.
+* The clock step repairs the clock edges on placement parasitics, to 0.13 ns, since those read long leaves up to
+  1.6 times faster than the routed wires. The routed worst is 0.177 ns.
+* No metal-only change has been made with the spare cells. The procedure in the specification was not exercised,
+  and a spare flop's clock pin adds a load to a ``clk`` leaf, whose timing must then be checked again.
+* Mutant 25 survives every bench. Mutants 23, 108 and 109 are caught only by the clock gate checks, an extra bench
+  that a release does not count, so the release figures stay at 28 of 30 and 18 of 20. The checks' own limits are in
+  *Bukoba-DRW verification*, section *Clock gate checks*.
+* The scan capture test is not a fault-coverage figure, its bias rules follow synthesized names, and one flop
+  (``u_tracker.pass``) is a listed constant.
+* The limits of release 1.0 on ``LANES = 2``, the bench's stop rule, the APB access across a reset, the twelve scan
+  chains, the ECO margins, the writer's placement, the extraction's scaling and the views stand as listed below.
+  The 2.43 ns enable slew and the ``sg13g2_buf_1`` placement buffers of release 1.0 are replaced by the items above.
+
+Release 1.0
+-----------
+
 
 Release 1.0 of ``drw`` is commit ``bcfb516``. It is the flat block of the reference writer in IHP SG13G2 at
 137.5 MHz, with eight 256x32 single-port SRAMs and four filter lanes in each direction (``LANES = 4``).
@@ -27,7 +172,7 @@ database the views were committed in ``ed3b631``. Run 21's own ``make signoff`` 
 of your own"); its build was judged by the two separate runs recorded in run 21.
 
 Views
------
+~~~~~
 
 The small views are committed under ``views/``, and sign-off's ``rebuilt`` check found them equal to the ones that
 run 22 wrote. The others are built by ``make views`` (or ``make run-views`` on a routed database) under
@@ -60,7 +205,7 @@ run 22 wrote. The others are built by ``make views`` (or ``make run-views`` on a
      - parasitics at the slow and fast RC corners
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -106,12 +251,12 @@ Figures
      - 520 arcs a corner, within 3.6 ps of the flat block at slow and 3.1 ps at fast
 
 Listed misses
--------------
+~~~~~~~~~~~~~
 
 None. ``signoff/pending`` is empty, and no own check failed.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 These are the limits and weaknesses that the project knows of. None of them fails a check.
 

@@ -613,6 +613,8 @@ These are the figures of ``make scan-sim`` on ``3_place.odb`` of the release 1.0
 ``1_2_yosys.v`` of the same build as the reference. Every chain shifts, and the 896 captures of 5,666 flops and the
 7,168 SRAM capture edges (2,527 enabled, 1,262 of them writes) agree with the reference. The run took 127 s, of which
 79 s were the Verilator build of both netlists and about 40 s the patterns. Seeds 2 and 3 give the same coverage.
+Run 25, the release run of 1.1, gave the same figures on its final netlist, with the 56 spare scan flops counted on
+no chain.
 
 .. list-table::
    :header-rows: 1
@@ -763,9 +765,10 @@ the write port. The check also fails when ``clk`` reaches a pin that is neither 
 clock pin is not on the tree. Antenna diodes on clock nets are counted and printed, and count neither as foreign pins
 nor towards the fanout.
 
-In run 20, on the ECO database with its own SPEF, every item passed. ``clk`` reached 5,194 flops and 8 SRAM clock pins
-through 2,066 buffers, with no foreign pin and a widest clock net of 8 pins. The 114 input port registers lay from
--0.217 to +0.161 ns of the mean arrival of 1.846 ns, and the 65 output port registers from -0.178 to +0.116 ns. The
+In run 25, the release run of 1.1, on the ECO database with its own SPEF, every item passed. ``clk`` reached 5,194
+flops and 8 SRAM clock pins through 2,073 buffers, with no foreign pin and a widest clock net of 8 pins. The worst of
+the 8,061 clock network pins was 0.171 ns. The 114 input port registers lay from -0.327 to +0.156 ns of the mean
+arrival, and the 65 output port registers from -0.141 to +0.129 ns. The
 insertion and skew are given in *Integrating Bukoba-DRW*, section *Views*.
 
 Abstract check

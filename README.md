@@ -8,15 +8,23 @@ direction and about 33,000 placed cells.
 
 ![drw after routing: SRAMs, cells and Metal4 to TopMetal1, fill hidden](runs/drw_route.png)
 
-**Release 1.0 is commit `bcfb516`.** Its release run, run 22, is a plain `make signoff` on a clean checkout of that
+**Release 1.1 is commit `a4dc851`.** Its release run, run 25, is a plain `make signoff` on a clean checkout of that
 commit. It rebuilt the block from RTL to GDS with the ECO round and the views, which came out equal byte for byte to
-the committed ones, ended `SIGNOFF PASS drw: 32 passed; not applicable: frozen, levels` with the figures compared
-against `runs/signoff.csv`, and passed the project's own scripts: the scan simulation, the four-state reset check, the
-clock check on the routed SPEF, the abstract check and the port timing of the models. The whole `signoff run
-signoff/drw.toml --release` on the same build passed too. `runs/signoff.csv` was written with `--record` from run 21,
-a clean-checkout build of `ed3b631`, and again from run 22's build, equal byte for byte; since then only documents and run records changed, and runs 20, 21 and 22 gave
-the same figures. `signoff/pending` is empty. Every figure in the table below comes from run 22. The release note,
-*Bukoba-DRW release 1.0*, lists the views, the figures and the known limits.
+the committed ones, ended `SIGNOFF PASS` with the figures compared against `runs/signoff.csv`, and passed the
+project's own scripts. The whole `signoff run signoff/drw.toml --release` on the same build passed too. Release 1.1
+keeps the RTL and the outline of release 1.0 and adds transition limits to both modes' constraints, 336 spare cells
+for metal-only changes, white-box checks that catch three of the four surviving mutants, and a scan capture test in
+which every flop but one listed constant captures both 0 and 1. The release note, *Bukoba-DRW release notes*, lists
+the views, the figures and the known limits of each release.
+
+| release | commit | release run | what changed |
+|---|---|---|---|
+| 1.1 | `a4dc851` | run 25 | transition limits of 1.0 ns (data) and 0.22 ns (clock network), spare cells, clock slew repair, mutant and scan capture checks |
+| 1.0 | `bcfb516` | run 22 | first signed-off release |
+
+The scan enable's and the resets' fanout trees of release 1.1 are still built mostly of `sg13g2_buf_1`, within the
+transition limits. Commit `7e7dec9`, after the release, keeps that cell out of timing-driven global placement too
+(run 26), and is not released yet.
 
 ## Targets and results
 
@@ -26,31 +34,37 @@ slot that advances by one macroblock row, instead of multiplying the line by the
 spread over 1 mm and whose product nets went round the north banks. The write requests at the port are unchanged.
 The specification's section *RTL freeze* gives the details.
 
-| target | specification | result (run 22) |
-|---|---|---|
-| core clock at slow (1.08 V, 125 C) with 5% OCV | 7.2727 ns, 220 ps setup uncertainty | setup WNS +0.082 ns at slow, +1.728 ns at typical, +2.623 ns at fast |
-| hold at slow, typical and fast | 50 ps uncertainty | hold WNS +0.066 ns at fast, +0.128 ns at typical, +0.168 ns at slow, in both modes |
-| APB clock and shift mode | 20 ns and 40 ns, 400 ps uncertainty | met; shift-mode setup +0.701 ns at slow |
-| throughput | `block_cycles * lanes` at most 32 | 8.000 x 4 = 32.0 over a whole macroblock row; 16.0 x 2 = 32.0 at `LANES = 2` (`make bench-lanes2`, CI) |
-| outline | die area at most 1,827,430 um2, fixed at RTL freeze | 1655.64 x 1103.76 um die (1,827,429 um2); 60.76% utilization after routing |
-| scan | balanced chains over both domains | 11 chains of 472 or 473 flops on `clk`, 1 of 472 on `apb_pclk`; shift and 64 captures pass on the final netlist (`make scan-sim`) |
-| pins | input west, write port east, APB and scan north, `clk` at the south-west corner | held (`make lef-check`, `make floorplan-check` in CI) |
-| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | held (sign-off's routing check, `make lef-check`) |
-| clock insertion at slow | at most 2.7 ns from the corner pin, skew at most 0.6 ns | 2.035 ns and 0.411 ns on the ECO database's SPEF; trunk 0.737 ns, taps 0.450 ns, leaves 0.960 ns, each within its budget of 0.8, 0.5 and 1.0 ns (`make clock-check`) |
-| clock pins and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | worst clock pin 95.7 ps; `clk` port registers within 0.213 ns of the mean |
-| routing | no overflow, no violation | no global-route overflow (27.04% of capacity); no router marker |
-| slew, capacitance, fanout | the kit's and the constraints' limits | no pin over; worst capacitance 299.1 fF against 300 fF |
-| DRC and LVS | the kit's decks, no waiver | DRC clean (862 KLayout rules), LVS clean |
-| antennas | the kit's rules | none |
-| static IR drop | at most 3% per rail | 0.105% (VSS), 0.102% (VDD) |
-| power | on the bench workload | 55.04 mW at the typical corner, 7.2727 ns |
-| planned size | about 32,000 placed cells | 33,093 cells without fill, 685,555 um2 of cell area |
-| hand-off views | committed views equal a fresh build | `rebuilt` passes on the abstract, both timing models and the four constraint files; port timing of the models within 3.6 ps of the flat block (`make port-timing`) |
+| target | specification | release 1.1 (run 25) | release 1.0 (run 22) |
+|---|---|---|---|
+| core clock at slow (1.08 V, 125 C) with 5% OCV | 7.2727 ns, 220 ps setup uncertainty | setup WNS +0.111 ns at slow, +1.923 ns at typical, +2.750 ns at fast | +0.082, +1.728, +2.623 ns |
+| hold at slow, typical and fast | 50 ps uncertainty | hold WNS +0.043 ns at fast, +0.109 ns at typical, +0.118 ns at slow, in both modes | +0.066, +0.128, +0.168 ns |
+| APB clock and shift mode | 20 ns and 40 ns, 400 ps uncertainty | met; shift-mode setup +0.864 ns at slow | met; +0.701 ns |
+| throughput | `block_cycles * lanes` at most 32 | 8.000 x 4 = 32.0 over a whole macroblock row; 16.0 x 2 = 32.0 at `LANES = 2` (`make bench-lanes2`, CI) | the same |
+| outline | die area at most 1,827,430 um2, fixed at RTL freeze | 1655.64 x 1103.76 um die (1,827,429 um2); 61.40% utilization after routing | the same die; 60.76% |
+| transitions at slow | 1.0 ns on data pins, 0.22 ns on the clock network (the constraints) | worst data pin 0.980 ns, 628 pins over 0.7 ns; worst clock network pin 0.177 ns (`make slew-report`, `make clock-check`) | the kit's 2.507 ns only: worst 2.441 ns, 1,011 data pins over 1.0 ns |
+| scan | balanced chains over both domains | 11 chains of 472 or 473 flops on `clk`, 1 of 472 on `apb_pclk`; shift and 896 captures pass on the final netlist, and every flop but one listed constant captures both 0 and 1 (`make scan-sim`) | the same chains; 64 captures, 31% of the flops never changed |
+| pins | input west, write port east, APB and scan north, `clk` at the south-west corner | held (`make lef-check`, `make floorplan-check` in CI) | held |
+| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | held (sign-off's routing check, `make lef-check`) | held |
+| clock insertion at slow | at most 2.7 ns from the corner pin, skew at most 0.6 ns | 2.049 ns and 0.549 ns on the ECO database's SPEF; trunk 0.740 ns, taps 0.455 ns, leaves 0.957 ns, each within its budget of 0.8, 0.5 and 1.0 ns (`make clock-check`); 2.105 and 0.569 ns with the slow corner's SPEF (run 24) | 2.035 and 0.411 ns |
+| clock pins and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | worst clock pin 102.3 ps; `clk` port registers within 0.310 ns of the mean | 95.7 ps; 0.213 ns |
+| routing | no overflow, no violation | no global-route overflow (27.21% of capacity); no router marker | 27.04% |
+| capacitance, fanout | the kit's and the constraints' limits | no pin over | no pin over |
+| DRC and LVS | the kit's decks, no waiver | DRC clean (862 KLayout rules), LVS clean | clean |
+| antennas | the kit's rules | none | none |
+| static IR drop | at most 3% per rail | 0.106% (VSS), 0.096% (VDD) | 0.105% (VSS), 0.102% (VDD) |
+| power | on the bench workload | 56.17 mW at the typical corner, 7.2727 ns | 55.04 mW |
+| planned size | about 32,000 placed cells | 33,315 cells without the spares, 33,763 with the 336 spare cells and their 112 tie cells (without fill); 696,898 um2 of cell area | 33,093 cells, 685,555 um2 |
+| mutants | 26 of 30 drawn, 14 of 20 in control logic | 28 and 18 by the main bench, which binds at a release; 29 and 20 with the clock gate checks (survivor 25) | 28 and 18 |
+| hand-off views | committed views equal a fresh build | `rebuilt` passes on the abstract, both timing models and the four constraint files; port timing of the models within 3.9 ps of the flat block (`make port-timing`) | within 3.6 ps |
 
-Closed: every target above, each finding of *Design review*, and the hand-off views with their checks. Open:
-nothing in `signoff/pending`, and no listed miss. The known limits, among them the weaknesses found by reasoning and
-the test gaps, are listed in the release note and in *Bukoba-DRW verification*. The run records are in `runs/`, one
-for each run that decided something, and `runs/runs.csv` lists them.
+Closed: every target above and each finding of *Design review*. Open: nothing in `signoff/pending`, and no listed
+miss. The known limits, among them the weaknesses found by reasoning and the test gaps, are listed in the release
+note and in *Bukoba-DRW verification*. The run records are in `runs/`, one for each run that decided something, and
+`runs/runs.csv` lists them.
+
+Note that sign-off's electrical check does not see the clock network's 0.22 ns limit. OpenSTA applies a clock's
+`-clock_path` limit only while the clock is ideal, so with the tree propagated every pin is held to the 1.0 ns data
+limit. `make clock-check` stands in and holds every pin of both clock networks to the limit in the constraints.
 
 ## Use
 
@@ -63,7 +77,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `final`, `eco`, `views` | the flow by stage; a stage reruns when the content of its inputs changes |
 | `make signoff` | rebuilds the block from a clean build to GDS, the ECO round and the views, and runs `signoff run` whole with the own scripts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars, which compare the figures with that file, so the two options go in separate runs |
 | `make run-views VIEWS_SOURCE=FOLDER` | writes the hand-off views from the routed database in a results folder, without running the flow |
-| `make scan-sim`, `xcheck`, `clock-check`, `lef-check`, `port-timing` | the project's own sign-off scripts; each has a `-case` target that runs it on a bad input |
+| `make scan-sim`, `xcheck`, `clock-check`, `lef-check`, `port-timing`, `spare-report` | the project's own sign-off scripts; each has a `-case` target that runs it on a bad input |
+| `make slew-report` | the transition distribution at the slow corner and the scan enable's buffers, a report that judges nothing |
 | `make bench-lanes2` | the bench at `LANES = 2`, with its bad input in `bench-lanes2-case` |
 | `make unit-image`, `route-image` | the placement coloured by unit (`runs/drw_units.png`) and the routed block without fill (`runs/drw_route.png`) |
 | `python3 model/drw_model.py generate` | writes the vectors in `tests/cases` |
@@ -72,8 +87,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 `views/` holds the small views: the abstract `drw.lef`, the timing models `drw_slow.lib` and `drw_fast.lib`, and the
 stand-alone constraints `drw_func_slow.sdc`, `drw_func_fast.sdc`, `drw_shift_slow.sdc` and `drw_shift_fast.sdc`. They
-were written from run 20's ECO database (`build/flow/results/ihp-sg13g2/drw/eco/6_final.odb`), and runs 21 and 22
-rebuilt them equal. Sign-off compares each of them with the copy that
+were written from run 24's ECO database (`build/flow/results/ihp-sg13g2/drw/eco/6_final.odb`), and run 25, the release
+run of 1.1, rebuilt them equal. Sign-off compares each of them with the copy that
 `make signoff` writes under `build/views/` (`[[rebuilt]]` in `signoff/drw.toml`), so you commit them again whenever
 the final database changes.
 
@@ -85,11 +100,11 @@ Bukoba-DRW* describes each view.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with the data flow, the filter arithmetic and the clocking.
+- `doc/spec.rst`: the specification, with the data flow, the filter arithmetic, the clocking, the transition limits and the spare cells.
 - `doc/interface.rst`: ports, registers, resets and the write-port rule.
 - `doc/floorplan.rst`: the outline, banks, pins, grid and clock plan, with their derivation.
 - `doc/design_review.rst`: the review of the plan and what covers each finding.
 - `doc/verification.rst`: the bench's runs, the own scripts and the surviving mutants.
 - `doc/integration.rst`: what the SoC needs to place the block.
-- `doc/release.rst`: release 1.0, with its views, figures and known limits.
+- `doc/release.rst`: releases 1.1 and 1.0, with their views, figures and known limits.
 - `runs/`: one record for each run that decided something, and `runs/runs.csv`.
