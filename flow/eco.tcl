@@ -132,8 +132,10 @@ proc eco_size_drivers {} {
     set resized 0
     set buffered 0
     set resized_now [dict create]
+    # A fixed cell, such as a register held at its pin, keeps its size, since the legalizer cannot move it
+    # to make room for a wider one. Its load pins get a buffer of their own instead.
     foreach driver [dict values $drivers] {
-      if {[$driver isDoNotTouch]} continue
+      if {[$driver isDoNotTouch] || [$driver getPlacementStatus] eq "FIRM"} continue
       set master [[$driver getMaster] getName]
       if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} continue
       set next ""
