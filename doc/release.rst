@@ -124,7 +124,8 @@ These are the limits and weaknesses of release 1.1 that the project knows of. No
 * The scan enable's fanout tree holds 903 ``sg13g2_buf_1`` of its 982 buffers, ten levels deep, and 101 reset nets
   are driven by one (run 25). The resizer inside timing-driven global placement builds them before the
   placement stage's hook keeps the cell out. Every pin is within the 1.0 ns limit (the worst 0.980 ns). Commit
-  ``7e7dec9`` keeps the cell out of global placement as well; it is not released (run 26).
+  ``7e7dec9`` keeps the cell out of global placement as well, and ``158f94d`` keeps the ECO round from widening a
+  fixed register, which stopped run 26. Neither is released.
 * The ``clk`` skew is 0.569 ns against the 0.6 ns cap. The clock step sizes up a balancing buffer whose leaf is too
   slow after the balancing, which makes that leaf early again (the earliest flops are those of run 23's slow leaf).
 * Sign-off's electrical check does not see the clock network's 0.22 ns limit, because OpenSTA applies a clock's

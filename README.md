@@ -23,8 +23,9 @@ the views, the figures and the known limits of each release.
 | 1.0 | `bcfb516` | run 22 | first signed-off release |
 
 The scan enable's and the resets' fanout trees of release 1.1 are still built mostly of `sg13g2_buf_1`, within the
-transition limits. Commit `7e7dec9`, after the release, keeps that cell out of timing-driven global placement too
-(run 26), and is not released yet.
+transition limits. Commit `7e7dec9`, after the release, keeps that cell out of timing-driven global placement too.
+Run 26 built it and found the scan enable's tree of `sg13g2_buf_2` at global route, but stopped in its ECO round on
+another fault, a held register that the round had widened, which `158f94d` fixes. Neither commit is released.
 
 ## Targets and results
 
