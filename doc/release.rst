@@ -125,7 +125,8 @@ These are the limits and weaknesses of release 1.1 that the project knows of. No
   are driven by one (run 25). The resizer inside timing-driven global placement builds them before the
   placement stage's hook keeps the cell out. Every pin is within the 1.0 ns limit (the worst 0.980 ns). Commit
   ``7e7dec9`` keeps the cell out of global placement as well, and ``158f94d`` keeps the ECO round from widening a
-  fixed register, which stopped run 26. Neither is released.
+  fixed register, which stopped run 26. Run 27 built both and ended its ECO round 0.024 ns short of setup at slow.
+  Neither is released.
 * The ``clk`` skew is 0.569 ns against the 0.6 ns cap. The clock step sizes up a balancing buffer whose leaf is too
   slow after the balancing, which makes that leaf early again (the earliest flops are those of run 23's slow leaf).
 * Sign-off's electrical check does not see the clock network's 0.22 ns limit, because OpenSTA applies a clock's

@@ -25,7 +25,8 @@ the views, the figures and the known limits of each release.
 The scan enable's and the resets' fanout trees of release 1.1 are still built mostly of `sg13g2_buf_1`, within the
 transition limits. Commit `7e7dec9`, after the release, keeps that cell out of timing-driven global placement too.
 Run 26 built it and found the scan enable's tree of `sg13g2_buf_2` at global route, but stopped in its ECO round on
-another fault, a held register that the round had widened, which `158f94d` fixes. Neither commit is released. Since
+another fault, a held register that the round had widened, which `158f94d` fixes. Run 27 built that commit through
+the ECO round, which ended 0.024 ns short of setup at slow on one endpoint. Neither commit is released. Since
 they change the flow, `make signoff` on a later commit builds a layout that the committed views and
 `runs/signoff.csv` of release 1.1 no longer match, until both are written again from such a build.
 
