@@ -110,12 +110,18 @@ export DRW_ECO_HOLD_MARGIN = 0.07
 # capacitance scale of the ECO's extraction at the slow and fast corners, as the sign-off corners take it
 export DRW_ECO_CAP_SLOW = 1.12
 export DRW_ECO_CAP_FAST = 0.88
-# repair rounds of the ECO, each routed and extracted again
-export DRW_ECO_ROUNDS = 2
+# repair rounds of the ECO, each routed and extracted again; a round runs only while a miss is left
+# Each round times the nets of its new buffers on wire load models, so the next round corrects what
+# those models misjudged: run 27 came from -0.058 to -0.024 ns in its second round and had no third.
+export DRW_ECO_ROUNDS = 3
 # buffer that the ECO puts beside a load pin whose driver has no larger size
 export DRW_ECO_LOAD_BUFFER = sg13g2_buf_4
 # buffer that the ECO puts beside a driver over its own limit that has no larger size
 export DRW_ECO_DRIVE_BUFFER = sg13g2_buf_8
+# repeater that the ECO puts on a net of a failing path whose load pin lies further than
+# DRW_ECO_REPEATER_LENGTH um from its driver, in equal steps
+export DRW_ECO_REPEATER = sg13g2_buf_8
+export DRW_ECO_REPEATER_LENGTH = 500
 
 # Repair antennas on the detailed routes only
 # After the diodes of the global router's repair, its reroute spent over 15 minutes on one thread in

@@ -195,6 +195,128 @@ proc eco_size_drivers {} {
   return $total
 }
 
+# Split the long nets on the paths that miss setup at slow
+# A path that ends in a long wire to a register far from its logic misses by its last net: in run 27
+# one sg13g2_buf_8 drove 960 um to a writer address register's D pin (289 fF, 0.438 ns of slew there,
+# 0.477 ns of setup time), and repair_timing's rebuffering failed on that driver (RSZ-0075). Each net
+# on such a path whose driver is further from its load pin than DRW_ECO_REPEATER_LENGTH gets repeaters
+# in equal steps, placed off the macros and their hard blockages. The split is timed on the round's
+# extracted parasitics; the repeaters are kept out of repair_timing's buffer removal by dont_touch
+# until it ends, since it times their new nets on wire load models.
+set ::eco_repeaters {}
+proc eco_keepout_boxes {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set halo [expr {round($::env(DRW_MACRO_HALO) * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc eco_outside {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 0 }
+  }
+  return 1
+}
+
+# A point at fraction t of the way from (x0, y0) to (x1, y1), straight or on an L-shaped route
+proc eco_route_point {route x0 y0 x1 y1 t} {
+  if {$route eq "straight"} { return [list [expr {$x0 + ($x1 - $x0) * $t}] [expr {$y0 + ($y1 - $y0) * $t}]] }
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set along [expr {($dx + $dy) * $t}]
+  if {$route eq "x_first"} {
+    if {$along <= $dx} { return [list [expr {$x0 + ($x1 > $x0 ? $along : -$along)}] $y0] }
+    set rest [expr {$along - $dx}]
+    return [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
+  }
+  if {$along <= $dy} { return [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]] }
+  set rest [expr {$along - $dy}]
+  return [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+}
+
+proc eco_pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_split_long_nets {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set limit [expr {$::env(DRW_ECO_REPEATER_LENGTH) * $dbu}]
+  set boxes [eco_keepout_boxes]
+  # Collect the hops first: each is a driver pin and one load pin on a path that misses
+  set hops [dict create]
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max $::env(DRW_ECO_SETUP_MARGIN) \
+    -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
+  foreach end $ends {
+    # The path's pins run from the endpoint back to the clock source; the clock network ends the walk.
+    set load ""
+    foreach pin [[$end path] pins] {
+      if {$load ne "" && [$pin is_driver] && ![sta::Pin_is_top_level_port $pin]} {
+        set driver_iterm [sta::sta_to_db_pin $pin]
+        set load_iterm [sta::sta_to_db_pin $load]
+        if {$driver_iterm ne "NULL" && $load_iterm ne "NULL"} {
+          set net [$driver_iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} break
+          lassign [eco_pin_center $driver_iterm] x0 y0
+          lassign [eco_pin_center $load_iterm] x1 y1
+          set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+          if {$length > $limit && ![$net isDoNotTouch] && ![[$driver_iterm getInst] isDoNotTouch]} {
+            dict set hops [get_full_name $load] [list $driver_iterm $load_iterm $load $length]
+          }
+        }
+      }
+      set load [expr {[$pin is_load] ? $pin : ""}]
+    }
+  }
+  set added 0
+  dict for {load_name hop} $hops {
+    lassign $hop driver_iterm load_iterm load_pin length
+    lassign [eco_pin_center $driver_iterm] x0 y0
+    lassign [eco_pin_center $load_iterm] x1 y1
+    set steps [expr {int(ceil($length / double($limit)))}]
+    # Place the repeaters from the load back towards the driver, each one driving the next, on the
+    # straight line between the pins or else on either L-shaped route between them
+    set pins $load_pin
+    for {set k [expr {$steps - 1}]} {$k >= 1} {incr k -1} {
+      set place ""
+      foreach route {straight x_first y_first} {
+        foreach shift {0 0.05 -0.05 0.1 -0.1 0.15 -0.15 0.2 -0.2} {
+          set t [expr {(double($k) + $shift) / $steps}]
+          lassign [eco_route_point $route $x0 $y0 $x1 $y1 $t] x y
+          if {[eco_outside $x $y $boxes]} { set place [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]; break }
+        }
+        if {$place ne ""} break
+      }
+      if {$place eq ""} {
+        puts "eco: no place off the macros for a repeater on $load_name"
+        break
+      }
+      set inst [insert_buffer -buffer_cell $::env(DRW_ECO_REPEATER) -load_pins $pins \
+        -location $place -buffer_name eco_repeat_ -net_name eco_repeat_]
+      set name [get_full_name $inst]
+      lappend ::eco_repeaters $name
+      set pins [get_pins $name/A]
+      incr added
+    }
+    puts [format "eco: repeaters on %s, %.0f um from its driver %s" $load_name [expr {$length / double($dbu)}] \
+      [[$driver_iterm getInst] getName]/[[$driver_iterm getMTerm] getName]]
+  }
+  puts "eco: [dict size $hops] long nets on paths that miss setup, $added repeaters"
+  return $added
+}
+
 # Route what changed and fail on any violation that the router leaves
 proc eco_route {} {
   file delete $::eco_report
@@ -222,6 +344,9 @@ proc eco_round {} {
 
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
+  set ::eco_repeaters {}
+  eco_split_long_nets
+  foreach name $::eco_repeaters { [$block findInst $name] setDoNotTouch 1 }
   eco_size_drivers
 
   # No repair_design here: it counts the antenna diodes as loads against the fanout limit of 8,
@@ -229,6 +354,7 @@ proc eco_round {} {
   # Run 16's round split the scan enable's nets for the diodes, into sg13g2_buf_1 on routed nets
   # of 300 to 430 fF. The fanout limit without the diodes is counted in eco_figures.
   repair_timing -setup -hold -setup_margin $::env(DRW_ECO_SETUP_MARGIN) -hold_margin $::env(DRW_ECO_HOLD_MARGIN) -verbose
+  foreach name $::eco_repeaters { [$block findInst $name] setDoNotTouch 0 }
 
   # Legalize the new and resized cells only
   # The other cells are locked, so that their wires stay as routed.
