@@ -2,12 +2,12 @@
 
 # Written by flow/views_sdc.tcl from constraints/drw_func.sdc. Each port delay counts from the clock
 # arrival at the register nearest the mean arrival of ihp-sg13g2/drw/eco/6_final.odb at the fast corner.
-# apb_pclk: mean 0.3662 ns, register u_apb_regs.regs[233]$_DFF_P_/CLK
-set apb_pclk_arrival_early 0.3479
-set apb_pclk_arrival_late 0.3845
-# clk: mean 0.7970 ns, register u_vfilt.g_lane[3].u_lane.outer_product_q[8]$_DFF_P_/CLK
-set clk_arrival_early 0.7572
-set clk_arrival_late 0.8369
+# apb_pclk: mean 0.3652 ns, register u_apb_regs.apb_prdata[23]$_DFFE_PN0P_/CLK
+set apb_pclk_arrival_early 0.3470
+set apb_pclk_arrival_late 0.3835
+# clk: mean 0.7982 ns, register u_col_store.g_row[8].row_q[26]$_DFF_P_/CLK
+set clk_arrival_early 0.7583
+set clk_arrival_late 0.8381
 
 # core clock
 set clk_period 7.2727
