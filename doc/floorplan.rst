@@ -212,6 +212,11 @@ The writer is left where the placer puts it. Its address pipeline is a short add
 and holding it beside the write port either overflowed the global route along the edge of its box or, with the
 other cells placed again around it, pulled a vertical lane apart (run 15).
 
+So the last net from the writer's address logic in the north-west to its output registers at the east edge runs about
+950 um. Where placement's repair leaves that crossing to one buffer, as in run 27, the register's pin sees over 0.4 ns
+of slew at slow. The ECO round puts ``sg13g2_buf_8`` repeaters on each net of a path that misses setup at slow whose
+load pin lies more than 500 um from its driver (``DRW_ECO_REPEATER_LENGTH``), in equal steps off the macros (run 28).
+
 Power grid
 ----------
 
