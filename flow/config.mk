@@ -122,6 +122,8 @@ export DRW_ECO_DRIVE_BUFFER = sg13g2_buf_8
 # DRW_ECO_REPEATER_LENGTH um from its driver, in equal steps
 export DRW_ECO_REPEATER = sg13g2_buf_8
 export DRW_ECO_REPEATER_LENGTH = 500
+# clock network slew that the ECO's clock round works to at slow: the constraints' 0.22 ns with 0.02 ns in hand
+export DRW_ECO_CLOCK_SLEW = 0.20
 
 # Repair antennas on the detailed routes only
 # After the diodes of the global router's repair, its reroute spent over 15 minutes on one thread in

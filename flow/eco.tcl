@@ -93,6 +93,8 @@ proc eco_figures {label} {
   set fanout [fanout_violations]
   set antennas [check_antennas]
   puts "eco: $label slew $slew, capacitance $capacitance, fanout $fanout, antenna $antennas violations"
+  lassign [eco_clock_worst] clock_worst clock_over
+  puts [format "eco: %s clock network worst %.3f ns at slow, %d pins over %.3f ns" $label $clock_worst $clock_over $::env(DRW_ECO_CLOCK_SLEW)]
   return [expr {$misses + $slew + $capacitance + $fanout + $antennas}]
 }
 
@@ -333,35 +335,27 @@ proc eco_route {} {
   puts "eco: detailed route clean"
 }
 
-# One round: repair on the extracted parasitics, legalize, route the changed nets
-proc eco_round {} {
-  set block [ord::get_db_block]
-  # Record every cell's master and place
+# Record every cell's master, place and orientation
+proc eco_snapshot {} {
   set before [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
+  return $before
+}
 
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-  set ::eco_repeaters {}
-  eco_split_long_nets
-  foreach name $::eco_repeaters { [$block findInst $name] setDoNotTouch 1 }
-  eco_size_drivers
+proc eco_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
 
-  # No repair_design here: it counts the antenna diodes as loads against the fanout limit of 8,
-  # which the sign-off tool applies without them, and sizes its buffers on wire load models.
-  # Run 16's round split the scan enable's nets for the diodes, into sg13g2_buf_1 on routed nets
-  # of 300 to 430 fF. The fanout limit without the diodes is counted in eco_figures.
-  repair_timing -setup -hold -setup_margin $::env(DRW_ECO_SETUP_MARGIN) -hold_margin $::env(DRW_ECO_HOLD_MARGIN) -verbose
-  foreach name $::eco_repeaters { [$block findInst $name] setDoNotTouch 0 }
-
-  # Legalize the new and resized cells only
-  # The other cells are locked, so that their wires stay as routed.
+# Legalize the new, resized and moved cells, and route again each net on them
+proc eco_commit {before} {
+  set block [ord::get_db_block]
+  # The unchanged cells are locked, so that their wires stay as routed.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [eco_state $inst]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -375,8 +369,7 @@ proc eco_round {} {
   set changed [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [eco_state $inst]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
@@ -398,12 +391,127 @@ proc eco_round {} {
   }
 }
 
+# One round: repair on the extracted parasitics, legalize, route the changed nets
+proc eco_round {} {
+  set block [ord::get_db_block]
+  set before [eco_snapshot]
+
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  set ::eco_repeaters {}
+  eco_split_long_nets
+  foreach name $::eco_repeaters { [$block findInst $name] setDoNotTouch 1 }
+  eco_size_drivers
+
+  # No repair_design here: it counts the antenna diodes as loads against the fanout limit of 8,
+  # which the sign-off tool applies without them, and sizes its buffers on wire load models.
+  # Run 16's round split the scan enable's nets for the diodes, into sg13g2_buf_1 on routed nets
+  # of 300 to 430 fF. The fanout limit without the diodes is counted in eco_figures.
+  repair_timing -setup -hold -setup_margin $::env(DRW_ECO_SETUP_MARGIN) -hold_margin $::env(DRW_ECO_HOLD_MARGIN) -verbose
+  foreach name $::eco_repeaters { [$block findInst $name] setDoNotTouch 0 }
+  eco_commit $before
+}
+
+# Walk both clock networks and return each net's driver, input pins and worst input slew at slow
+# The constraints hold the clock network to 0.22 ns, which sign-off's electrical check does not see
+# once the clocks are propagated (OpenSTA applies a -clock_path limit only to ideal clocks).
+proc eco_clock_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue [lmap port {clk apb_pclk} { [$block findBTerm $port] getNet }]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set driver ""
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} { set driver $inst; continue }
+      if {![$iterm isInputSignal] || [is_diode $inst]} continue
+      foreach output {X GCLK} {
+        set next [$inst findITerm $output]
+        if {$next ne "NULL" && [$next getNet] ne "NULL"} { lappend queue [$next getNet] }
+      }
+      set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+      lappend loads [list $iterm $slew]
+      if {$slew > $worst} { set worst $slew }
+    }
+    lappend nets [list $net $driver $loads $worst]
+  }
+  return $nets
+}
+
+proc eco_clock_worst {} {
+  set worst 0.0
+  set over 0
+  foreach item [eco_clock_nets] {
+    foreach load [lindex $item 2] {
+      set slew [lindex $load 1]
+      if {$slew > $::env(DRW_ECO_CLOCK_SLEW)} { incr over }
+      if {$slew > $worst} { set worst $slew }
+    }
+  }
+  return [list $worst $over]
+}
+
+# Repair the clock network's slow edges on the routed wires, before the repair rounds
+# Run 28 had 0.239 ns at slow on the input of clkbuf_3_7__f_u_writer.g_slot[1].slot_clock_core_2, 320 um
+# from its sg13g2_buf_16 driver, where the clock step's estimate on placement parasitics had passed it.
+# A clock buffer driver is sized up. A clock buffer load over the limit behind a driver that has no
+# larger size moves half-way towards its driver, which shortens its input wire and lengthens its
+# output wire by the same, so its leaves' arrival changes little. The moved and resized cells are
+# legalized and their nets routed again, and the repair rounds then time on the new wires.
+proc eco_clock_round {} {
+  set block [ord::get_db_block]
+  set before [eco_snapshot]
+  set sized 0
+  set moved 0
+  set left 0
+  foreach item [eco_clock_nets] {
+    lassign $item net driver loads worst
+    if {$worst <= $::env(DRW_ECO_CLOCK_SLEW) || $driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_buf_(2|4|8)$} $master -> size] && ![$driver isDoNotTouch] && [$driver getPlacementStatus] eq "PLACED"} {
+      $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+      incr sized
+      continue
+    }
+    lassign [$driver getLocation] x0 y0
+    foreach load $loads {
+      lassign $load iterm slew
+      set inst [$iterm getInst]
+      if {$slew <= $::env(DRW_ECO_CLOCK_SLEW)} continue
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]
+          || [$inst getPlacementStatus] ne "PLACED"} {
+        puts [format "eco: clock pin %s/%s at %.3f ns left as it is" [$inst getName] [[$iterm getMTerm] getName] $slew]
+        incr left
+        continue
+      }
+      lassign [$inst getLocation] x1 y1
+      $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      puts [format "eco: clock buffer %s moved half-way to its driver %s, %.0f um, from %.3f ns at its input" \
+        [$inst getName] [$driver getName] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_tech] getDbUnitsPerMicron])}] $slew]
+      incr moved
+    }
+  }
+  puts "eco: clock nets over [format %.3f $::env(DRW_ECO_CLOCK_SLEW)] ns: $sized drivers sized up, $moved buffers moved, $left pins left"
+  if {$sized + $moved == 0} { return 0 }
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  eco_commit $before
+  return 1
+}
+
 # Buffers that repair_timing adds are timed on wire load models for their new nets (EST-0027),
 # so the weakest buffer is kept out.
 set_dont_use [get_lib_cells sg13g2_buf_1]
 set_propagated_clock [all_clocks]
 eco_parasitics before
 set misses [eco_figures before]
+if {[eco_clock_round]} {
+  eco_parasitics clock
+  set misses [eco_figures clock]
+}
 for {set round 1} {$misses > 0 && $round <= $::env(DRW_ECO_ROUNDS)} {incr round} {
   puts "eco: round $round"
   eco_round

@@ -126,6 +126,8 @@ run-views:
 # The routed database and the ECO variant are built side by side from the global route.
 # When the ECO round fails, the routed database before it is judged and handed off, and the failure is listed.
 # Each failure is printed, and the target fails unless all of them stand in signoff/pending.
+# The clock check reads the views' slow SPEF, whose capacitance is scaled to the slow corner as sign-off's is;
+# the flow's own 6_final.spef is nominal and read run 28's worst clock pin 0.022 ns faster.
 SIGNOFF_FULL = $(DRW_ROOT)/build/signoff-runs/full
 SIGNOFF_ARGS ?=
 signoff:
@@ -141,7 +143,7 @@ signoff:
 	(cd $(DRW_ROOT) && signoff run signoff/drw.toml -D stage=$$stage -j 8 --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS)) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) scan-sim SCAN_DB=$$results/6_final.odb || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) clock-check CLOCK_DB=$$results/6_final.odb \
-	  CLOCK_SPEF=$$results/6_final.spef || failed="$$failed clock-check"; \
+	  CLOCK_SPEF=$(VIEWS)/drw_slow.spef || failed="$$failed clock-check"; \
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) xcheck || failed="$$failed xcheck"; \
 	for check in lef-check lef-check-case port-timing port-timing-case; do \
 	  $(MAKE) --no-print-directory -C $(DRW_ROOT) $$check || failed="$$failed $$check"; \
