@@ -5,9 +5,9 @@
 # apb_pclk: mean 0.3652 ns, register u_apb_regs.apb_prdata[23]$_DFFE_PN0P_/CLK
 set apb_pclk_arrival_early 0.3470
 set apb_pclk_arrival_late 0.3835
-# clk: mean 0.7982 ns, register u_col_store.g_row[8].row_q[26]$_DFF_P_/CLK
-set clk_arrival_early 0.7583
-set clk_arrival_late 0.8381
+# clk: mean 0.7977 ns, register u_writer.g_slot[3].slot_q[19]$_DFF_P_/CLK
+set clk_arrival_early 0.7578
+set clk_arrival_late 0.8376
 
 # core clock
 set shift_period 40.0

@@ -2,12 +2,12 @@
 
 # Written by flow/views_sdc.tcl from constraints/drw_shift.sdc. Each port delay counts from the clock
 # arrival at the register nearest the mean arrival of ihp-sg13g2/drw/eco/6_final.odb at the slow corner.
-# apb_pclk: mean 0.8291 ns, register u_apb_regs.regs[248]$_DFF_P_/CLK
+# apb_pclk: mean 0.8292 ns, register u_apb_regs.regs[248]$_DFF_P_/CLK
 set apb_pclk_arrival_early 0.7877
 set apb_pclk_arrival_late 0.8706
-# clk: mean 1.7560 ns, register u_col_store.g_row[13].row_q[1]$_DFF_P_/CLK
-set clk_arrival_early 1.6681
-set clk_arrival_late 1.8437
+# clk: mean 1.7552 ns, register u_vfilt.g_lane[1].u_lane.coef_q[18]$_DFF_P_/CLK
+set clk_arrival_early 1.6675
+set clk_arrival_late 1.8430
 
 # core clock
 set shift_period 40.0
