@@ -109,4 +109,6 @@ The own scripts on the same database:
   6.4 ps, at ``wr_addr[12]`` at fast), ``lef-check`` and ``xcheck`` passed.
 
 The worst clock network pin came within 3 ps of its limit, and the skew within 30 ps of its cap. Both figures come
-from the clock tree, which this run did not change after run 26.
+from the clock tree, which this run did not change after run 26. Those figures read the flow's nominal
+``6_final.spef``. With the views' slow SPEF, whose capacitance is scaled to the slow corner, ``make clock-check``
+found 0.239 ns on that pin, over the limit, and a skew of 0.591 ns. Run 30 records the fix.

@@ -32,3 +32,5 @@ release run of 1.1: plain make signoff from a clean checkout,25_release_1_1,sign
 working build keeping sg13g2_buf_1 out of global placement (stopped in the ECO round),26_scan_enable_tree,ECO round (legalization failed),33225,697274,61.4,+0.040 (placement estimate),0.000,-0.075 (fast; before repair),0,n/a
 working build with fixed cells kept at their size in the ECO round,27_eco_fixed_cells,ECO round (setup open),n/a,n/a,n/a,-0.024 (ECO round),-0.024,+0.070 (fast; ECO round),0,n/a
 working build with ECO repeaters on long nets of failing paths,28_eco_repeaters,sign-off without DRC and LVS on the ECO database,33732,703552,61.8,+0.045,0.000,+0.070 (fast),0,not run
+release run of 6532d52 (stopped in its DRC: a clock pin over the limit with the slow SPEF),n/a,sign-off (stopped),n/a,n/a,n/a,n/a,n/a,n/a,n/a,not run
+working build with the ECO clock round,30_eco_clock_round,sign-off without DRC and LVS on the ECO database,33726,703432,61.8,+0.104,0.000,+0.070 (fast),0,not run
