@@ -339,12 +339,17 @@ every corner.
 
 The resizer works to these limits at placement and global route with a fifth of the slew limit in hand, and builds
 fanout trees, the scan enable's and the resets' among them, from ``sg13g2_buf_2`` up. ``sg13g2_buf_1`` is kept out of
-every repair. The ECO round sizes up the driver of any pin that still breaks a limit on the extracted parasitics.
+every repair, global placement's included (the clock step's balance buffers, which delay early leaves, are the only
+``sg13g2_buf_1`` in the block). The ECO round works on the extracted parasitics: it sizes up the driver of any pin
+that still breaks a limit, and before its repair rounds it brings every clock network pin to 0.20 ns at slow, by
+sizing up a clock buffer or moving an over-limit clock buffer half-way to its driver.
 
 Note that OpenSTA applies a clock's ``-clock_path`` limit only while the clock is ideal. With the tree propagated,
 sign-off's electrical check holds the clock network to the data limit, so ``make clock-check`` holds every input pin of
 both clock networks to the clock limit that the constraints set. The clock step repairs the tree to 0.13 ns on
-placement parasitics, since those read long leaves up to 1.6 times faster than the routed wires.
+placement parasitics, since those read long leaves up to 1.6 times faster than the routed wires. It leaves the nets
+between the tree's own buffers in their shape, and one such branch of 320 um reached 0.239 ns once routed (run 28),
+which is why the ECO round checks the clock network again.
 
 Spare cells
 -----------

@@ -507,7 +507,9 @@ only when the check refuses that input for the expected reason.
 
 The default databases are those of the flow under ``build/flow/results/ihp-sg13g2/drw/base``. Work files go to
 ``build/scripts``. ``make test`` runs the scan targets on ``3_3_place_gp.odb``. ``make signoff`` runs ``scan-sim``
-and ``clock-check`` on the final database (``clock-check`` with that database's SPEF) and ``xcheck`` on the RTL. It
+and ``clock-check`` on the final database (``clock-check`` with the slow SPEF of the views that it writes, whose
+capacitance is scaled to the slow corner as sign-off's is) and ``xcheck`` on the RTL. Up to release 1.1 the clock
+check read the flow's nominal ``6_final.spef``, which put run 28's worst clock pin 0.022 ns faster, under the limit. It
 also runs ``lef-check`` and ``port-timing`` with their bad inputs on the views that it writes, and ``spare-report``
 with its bad input on the final database, since CI builds no routed database. ``make slew-report`` prints the
 transition distribution at the slow corner (counts over 0.5, 0.7 and 1.0 ns, the ten worst data and clock pins)
