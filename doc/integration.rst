@@ -6,9 +6,9 @@ edge, write requests to the frame-store queue leave on the east edge, and the AP
 north edge. The core clock enters at the southwest corner. This page gives what you need to place the block in the SoC
 and close it at the top level. Port behaviour and registers are in *Bukoba-DRW interface*.
 
-The figures below belong to the views of release 1.1, which run 24 wrote from its ECO database
-(``build/flow/results/ihp-sg13g2/drw/eco/6_final.odb``). Figures marked run 25 come from the release run of 1.1,
-which rebuilt those views equal. Figures marked run 20 are those of release 1.0 where the release 1.1 flow left them
+The figures below belong to the views of release 1.2, which run 30 wrote from its ECO database
+(``build/flow/results/ihp-sg13g2/drw/eco/6_final.odb``). Figures marked run 31 come from the release run of 1.2,
+which rebuilt those views equal. Figures marked run 20 are those of release 1.0 where the later flows left them
 unchanged (the outline, layers and pins).
 
 Outline and layers
@@ -121,7 +121,7 @@ Views
 
 ``make views`` writes the hand-off views under ``build/views/``, and ``make run-views VIEWS_SOURCE=FOLDER`` writes
 them from a routed database that is already built. The abstract, the timing models and the constraints are also
-committed under ``views/``. Those copies were written by run 24 from its ECO database.
+committed under ``views/``. Those copies were written by run 30 from its ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -171,24 +171,24 @@ extraction and 5% derates.
      - from
    * - ``clk``
      - slow
-     - 1.757 ns
-     - 1.447 ns
-     - run 24, sign-off
+     - 1.755 ns
+     - 1.438 ns
+     - run 30, sign-off
    * - ``clk``
      - fast
-     - 0.797 ns
-     - 0.660 ns
-     - run 24, sign-off
+     - 0.798 ns
+     - 0.652 ns
+     - run 30, sign-off
    * - ``apb_pclk``
      - slow
-     - 0.834 ns
-     - 0.712 ns
-     - run 24, sign-off
+     - 0.829 ns
+     - 0.703 ns
+     - run 30, sign-off
    * - ``apb_pclk``
      - fast
-     - 0.366 ns
-     - 0.311 ns
-     - run 24, sign-off
+     - 0.365 ns
+     - 0.309 ns
+     - run 30, sign-off
 
 These arrivals count from an ``sg13g2_buf_4`` that drives the clock pin, as the constraints specify for every
 input. Without that driver, the reference registers' late arrival is 0.058 ns (``clk``) and 0.134 ns (``apb_pclk``)
@@ -208,31 +208,31 @@ together with the three parts of the tree against the budgets of *Bukoba-DRW flo
      - limit or budget
      - from
    * - latest ``clk`` arrival
-     - 2.105 ns
+     - 2.116 ns
      - 2.7 ns
-     - run 24, ``make clock-check``
+     - run 30, ``make clock-check``
    * - skew
-     - 0.569 ns
+     - 0.590 ns
      - 0.6 ns
-     - run 24, ``make clock-check``
+     - run 30, ``make clock-check``
    * - trunk, from the pin to the taps
-     - 0.757 ns
+     - 0.755 ns
      - 0.8 ns
-     - run 24, ``make clock-check``
+     - run 30, ``make clock-check``
    * - taps
-     - 0.470 ns
+     - 0.468 ns
      - 0.5 ns
-     - run 24, ``make clock-check``
+     - run 30, ``make clock-check``
    * - leaves, to the flop and SRAM clock pins
-     - 0.988 ns
+     - 0.936 ns
      - 1.0 ns
-     - run 24, ``make clock-check``
+     - run 30, ``make clock-check``
    * - transition at any pin of either clock network
-     - 0.177 ns
+     - 0.187 ns
      - 0.22 ns
-     - run 24, ``make clock-check``
+     - run 30, ``make clock-check``
 
-Run 24 ran the check on its ECO database with the slow SPEF of its views.
+Run 30 ran the check on its ECO database with the slow SPEF of its views, as ``make signoff`` now does.
 
 Port budgets
 ------------
@@ -317,7 +317,7 @@ core reset are in *Bukoba-DRW interface*, section *Resets*.
 The block's own constraints put each port delay on the clock arrival at the register nearest the mean arrival of the
 block's registers. The hand-off constraints give that arrival as two numbers for each clock, the early and the late
 arrival with the 5% derates, and count every ``-max`` delay from the late one and every ``-min`` delay from the early
-one. ``make port-timing`` times the flat block with both forms, and on run 24's views it found the port slacks equal
+one. ``make port-timing`` times the flat block with both forms, and on run 30's views it found the port slacks equal
 within 0.2 ps in both modes at both corners.
 
 .. list-table::
@@ -332,21 +332,21 @@ within 0.2 ps in both modes at both corners.
      - early
      - late
    * - slow
-     - 1.7568 ns
-     - 1.6690 ns
-     - 1.8447 ns
-     - 0.8342 ns
-     - 0.7925 ns
-     - 0.8759 ns
+     - 1.7552 ns
+     - 1.6675 ns
+     - 1.8430 ns
+     - 0.8292 ns
+     - 0.7877 ns
+     - 0.8706 ns
    * - fast
-     - 0.7970 ns
-     - 0.7572 ns
-     - 0.8369 ns
-     - 0.3662 ns
-     - 0.3479 ns
-     - 0.3845 ns
+     - 0.7977 ns
+     - 0.7578 ns
+     - 0.8376 ns
+     - 0.3652 ns
+     - 0.3470 ns
+     - 0.3835 ns
 
-These figures stand in the header of each constraint file that run 24 wrote from its ECO database.
+These figures stand in the header of each constraint file that run 30 wrote from its ECO database.
 
 Timing models
 -------------
@@ -366,15 +366,16 @@ the earliest for hold. Only ``in_ready``, the AND of two registers, has them.
      - slow
      - fast
    * - ``clk``, earliest and latest rise
-     - 1.39286 ns, 1.92582 ns
-     - 0.64066 ns, 0.89868 ns
+     - 1.38422 ns, 1.93485 ns
+     - 0.63286 ns, 0.91739 ns
    * - ``apb_pclk``, earliest and latest rise
-     - 0.57873 ns, 0.71775 ns
-     - 0.27138 ns, 0.33868 ns
+     - 0.57497 ns, 0.71478 ns
+     - 0.27085 ns, 0.33502 ns
 
-The figures are those of the models that run 24 wrote. ``make port-timing`` compares every arc with the flat block at
-the same corner. On run 24's views all 520 arcs at each corner agree within 2.5 ps at slow and 3.9 ps at fast (the
-test's tolerance is 10 ps).
+The figures are those of the models that run 30 wrote. ``make port-timing`` compares every arc with the flat block at
+the same corner. On run 30's views all 520 arcs at each corner agree within 5.3 ps at slow and 6.6 ps at fast (the
+test's tolerance is 10 ps). The widest are at ``wr_addr[12]``; on release 1.1's views all arcs were within 2.5 and
+3.9 ps. Why that output's arcs moved was not read.
 
 Power
 -----
@@ -387,7 +388,7 @@ cross the stripes.
 The specification's static IR drop limit of 3% per rail covers the block and the SoC grid together, because their
 drops add. The block's
 own drop was computed with ideal supplies at its TopMetal1 pins, at 1.2 V and with the power of the bench workload
-(56.17 mW at the typical corner, run 25). The rest of the 3% is left to your grid up to those pins.
+(56.10 mW at the typical corner, run 31). The rest of the 3% is left to your grid up to those pins.
 
 .. list-table::
    :header-rows: 1
@@ -398,13 +399,13 @@ own drop was computed with ideal supplies at its TopMetal1 pins, at 1.2 V and wi
      - left to the SoC
      - from
    * - ``VDD``
-     - 0.10% (1.15 mV)
-     - 2.90% (34.8 mV)
-     - run 25, sign-off
-   * - ``VSS``
-     - 0.11% (1.27 mV)
+     - 0.11% (1.33 mV)
      - 2.89% (34.7 mV)
-     - run 25, sign-off
+     - run 31, sign-off
+   * - ``VSS``
+     - 0.10% (1.23 mV)
+     - 2.90% (34.8 mV)
+     - run 31, sign-off
 
 Spare cells
 -----------
@@ -433,15 +434,15 @@ one clock only, with no lock-up latch.
    * - 0 to 4 and 6 to 9
      - ``clk``
      - 472
-     - run 25, ``make scan-sim``
+     - run 31, ``make scan-sim``
    * - 5 and 10
      - ``clk``
      - 473
-     - run 25, ``make scan-sim``
+     - run 31, ``make scan-sim``
    * - 11
      - ``apb_pclk``
      - 472
-     - run 25, ``make scan-sim``
+     - run 31, ``make scan-sim``
 
 A load therefore takes 473 shift cycles. ``scan_en`` and ``test_mode`` are timed against ``clk``, so their paths to
 the ``apb_pclk`` registers cross clock domains. Change them while both clocks are stopped.

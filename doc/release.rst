@@ -5,6 +5,151 @@ Each release of ``drw`` is a commit whose plain ``make signoff`` from a clean ch
 project's own scripts passing, and whose whole ``signoff run signoff/drw.toml --release`` passed on the same build.
 The newest release comes first.
 
+Release 1.2
+-----------
+
+Release 1.2 of ``drw`` is commit ``f5dab54``. It keeps the RTL, the outline, the pins, the abstract and the
+constraints of release 1.1, and changes the flow and one check:
+
+* ``sg13g2_buf_1`` is kept out of timing-driven global placement as well (``flow/pin_registers.tcl``), so the scan
+  enable's and the resets' fanout trees are built of ``sg13g2_buf_2`` and up. Release 1.1's scan enable tree held
+  903 ``sg13g2_buf_1`` of its 982 buffers, and 101 reset nets were driven by one. Release 1.2 has none on either;
+  its only ``sg13g2_buf_1`` cells are the clock step's 60 balance buffers.
+* The ECO round keeps fixed cells, such as the registers held at pins, at their size and buffers their loads
+  instead (run 26 stopped on a widened one).
+* The ECO round puts ``sg13g2_buf_8`` repeaters on each net of a path that misses setup at slow whose load lies more
+  than 500 um from its driver, and may run a third round while a miss is left (run 28). See *Bukoba-DRW floorplan*,
+  section *Registers at pins*.
+* The ECO round brings every clock network pin to 0.20 ns at slow before its repair rounds, by sizing up a clock
+  buffer or moving an over-limit clock buffer half-way to its driver (run 30).
+* ``make signoff``'s clock check reads the views' slow SPEF, whose capacitance is scaled to the slow corner as
+  sign-off's is, instead of the flow's nominal ``6_final.spef``. On run 28's layout the nominal SPEF read a clock pin
+  at 0.217 ns that the slow SPEF read at 0.239 ns, over the limit.
+
+Release run
+~~~~~~~~~~~
+
+The release run, run 31, is a plain ``make signoff`` on a clean checkout of ``f5dab54``, with an empty build folder
+and 8 threads. It stamped the input digests of run 30 at every stage and repeated that run's flow, ECO round and
+views exactly, and its sign-off step compared the figures with ``runs/signoff.csv`` (written from run 30) and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS drw: 32 passed; not applicable: frozen, levels
+   signoff: done on the eco database, failed: none
+
+Its DRC ran the kit's extra rules (2120 s) and found no marker, and its LVS compared 216,427 instances and 33,933
+nets with no fault. It then ran the project's own scripts on the ECO database, and each passed and refused its bad
+input: the scan shift and capture simulation, the four-state reset check, the clock check on the views' slow SPEF,
+the abstract check, the port timing of the models and the spare report. The whole ``signoff run signoff/drw.toml -D
+stage=eco --release`` on the same build also passed, with the same 32 checks.
+
+Views
+~~~~~
+
+The small views are committed under ``views/``, written by run 30 from its ECO database in ``8b48565``, and run 31's
+``rebuilt`` check found its own equal to them. The abstract is equal to release 1.1's and 1.0's. The timing models
+and the four constraint files follow the 1.2 layout. *Integrating Bukoba-DRW* gives their figures.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2, run 31
+     - release 1.1, run 25
+   * - setup WNS, functional mode
+     - +0.104 ns at slow, +2.053 ns at typical, +2.744 ns at fast
+     - +0.111, +1.923, +2.750 ns
+   * - setup WNS, shift mode
+     - +0.745 ns at slow
+     - +0.864 ns
+   * - hold WNS, both modes
+     - +0.070 ns at fast, +0.115 ns at typical, +0.181 ns at slow
+     - +0.043, +0.109, +0.118 ns
+   * - clock insertion and skew of ``clk`` at slow (``make clock-check``, views' slow SPEF)
+     - 2.116 ns and 0.590 ns against 2.7 ns and 0.6 ns
+     - 2.105 and 0.569 ns (run 24)
+   * - clock-pin slew at typical
+     - 95.4 ps against 150 ps
+     - 102.3 ps
+   * - port registers of ``clk`` from the mean arrival
+     - within 0.317 ns, against 0.5 ns
+     - 0.310 ns
+   * - worst transition at slow
+     - 0.889 ns on a data pin (``make slew-report``); 0.187 ns on the clock network (``make clock-check``, views'
+       slow SPEF)
+     - 0.980 ns; 0.177 ns (run 24)
+   * - data pins over 0.7 ns at slow
+     - 200
+     - 628
+   * - scan enable tree
+     - 963 ``sg13g2_buf_2``, 3 ``sg13g2_buf_4``, 9 ``sg13g2_buf_8``, 2 ``sg13g2_buf_16``; no ``sg13g2_buf_1``
+     - 903 ``sg13g2_buf_1`` of 982 buffers
+   * - capacitance and fanout
+     - no pin over
+     - no pin over
+   * - global route
+     - 28.12% of capacity, no overflow
+     - 27.21%
+   * - DRC, LVS, antennas, router markers
+     - none (the main deck and the extra rules)
+     - none
+   * - static IR drop
+     - 0.102% (VSS) and 0.111% (VDD) against 3%
+     - 0.106% (VSS) and 0.096% (VDD)
+   * - power on the bench workload at typical
+     - 56.10 mW
+     - 56.17 mW
+   * - placed cells, without fill
+     - 33,726, of them 336 spare cells and 112 of their tie cells (33,278 without them)
+     - 33,763 (33,315)
+   * - cell area and utilization of the core
+     - 703,432 um2, 61.77%
+     - 696,898 um2, 61.40%
+   * - mutants caught, drawn and in control logic
+     - 28 of 30 and 18 of 20 by the main bench; 29 and 20 with the clock gate checks (RTL unchanged)
+     - the same
+   * - scan capture
+     - 896 patterns; 5,665 of 5,666 flops captured 0 and 1, one listed constant
+     - the same
+   * - port timing of the models
+     - 520 arcs a corner, within 5.3 ps at slow and 6.6 ps at fast
+     - within 2.5 and 3.9 ps
+
+Listed misses
+~~~~~~~~~~~~~
+
+None. ``signoff/pending`` is empty, and no own check failed.
+
+Known limits
+~~~~~~~~~~~~
+
+These are the limits and weaknesses of release 1.2 that the project knows of. None of them fails a check.
+
+* The ``clk`` skew is 0.590 ns against the 0.6 ns cap, with the views' slow SPEF. The clock step sizes up a
+  balancing buffer whose leaf is too slow after the balancing, which makes that leaf early again; the earliest flop
+  is the same as in release 1.1.
+* The ECO's clock round moves a clock buffer half-way to its driver and does not balance the tree again. It moved
+  five level-3 buffers of the writer's slot clocks in run 30; the clock check after it passed.
+* The setup margin is +0.104 ns, on the writer address path, whose registers sit at the east port and whose logic
+  lies in the north-west. It depends on the ECO's repeaters, which the round times on wire load models until the
+  next round extracts them; run 30 needed all three rounds.
+* Sign-off's electrical check does not see the clock network's 0.22 ns limit, because OpenSTA applies a clock's
+  ``-clock_path`` limit only while the clock is ideal. ``make clock-check`` stands in for it.
+* The clock step repairs the clock edges on placement parasitics, to 0.13 ns, and leaves the nets between the tree's
+  own buffers in their shape; the ECO's clock round checks them on the routed wires.
+* No metal-only change has been made with the spare cells. The procedure in the specification was not exercised.
+* Mutant 25 survives every bench. Mutants 23, 108 and 109 are caught only by the clock gate checks, an extra bench
+  that a release does not count. The checks' own limits are in *Bukoba-DRW verification*, section *Clock gate checks*.
+* The scan capture test is not a fault-coverage figure, its bias rules follow synthesized names, and one flop
+  (``u_tracker.pass``) is a listed constant.
+* The limits of release 1.0 on ``LANES = 2``, the bench's stop rule, the APB access across a reset, the twelve scan
+  chains, the ECO margins, the writer's placement, the extraction's scaling and the views stand as listed below.
+
 Release 1.1
 -----------
 
@@ -142,7 +287,7 @@ These are the limits and weaknesses of release 1.1 that the project knows of. No
   (``u_tracker.pass``) is a listed constant.
 * The limits of release 1.0 on ``LANES = 2``, the bench's stop rule, the APB access across a reset, the twelve scan
   chains, the ECO margins, the writer's placement, the extraction's scaling and the views stand as listed below.
-  The 2.43 ns enable slew and the ``sg13g2_buf_1`` placement buffers of release 1.0 are replaced by the items above.
+  Release 1.2 replaces the first item of this list. The 2.43 ns enable slew and the ``sg13g2_buf_1`` placement buffers of release 1.0 are replaced by the items above.
 
 Release 1.0
 -----------

@@ -767,10 +767,11 @@ the write port. The check also fails when ``clk`` reaches a pin that is neither 
 clock pin is not on the tree. Antenna diodes on clock nets are counted and printed, and count neither as foreign pins
 nor towards the fanout.
 
-In run 25, the release run of 1.1, on the ECO database with its own SPEF, every item passed. ``clk`` reached 5,194
-flops and 8 SRAM clock pins through 2,073 buffers, with no foreign pin and a widest clock net of 8 pins. The worst of
-the 8,061 clock network pins was 0.171 ns. The 114 input port registers lay from -0.327 to +0.156 ns of the mean
-arrival, and the 65 output port registers from -0.141 to +0.129 ns. The
+In run 31, the release run of 1.2, on the ECO database with the views' slow SPEF, every item passed. ``clk`` reached
+5,194 flops and 8 SRAM clock pins through 2,005 buffers, with no foreign pin and a widest clock net of 8 pins. The
+worst of the 7,989 clock network pins was 0.187 ns. The 114 input port registers lay from -0.342 to +0.142 ns of the
+mean arrival, and the 65 output port registers from -0.163 to +0.139 ns. In run 25, the release run of 1.1, on the
+nominal SPEF, the worst clock network pin was 0.171 ns. The
 insertion and skew are given in *Integrating Bukoba-DRW*, section *Views*.
 
 Abstract check

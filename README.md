@@ -8,27 +8,29 @@ direction and about 33,000 placed cells.
 
 ![drw after routing: SRAMs, cells and Metal4 to TopMetal1, fill hidden](runs/drw_route.png)
 
-**Release 1.1 is commit `a4dc851`.** Its release run, run 25, is a plain `make signoff` on a clean checkout of that
+**Release 1.2 is commit `f5dab54`.** Its release run, run 31, is a plain `make signoff` on a clean checkout of that
 commit. It rebuilt the block from RTL to GDS with the ECO round and the views, which came out equal byte for byte to
 the committed ones, ended `SIGNOFF PASS` with the figures compared against `runs/signoff.csv`, and passed the
-project's own scripts. The whole `signoff run signoff/drw.toml --release` on the same build passed too. Release 1.1
-keeps the RTL and the outline of release 1.0 and adds transition limits to both modes' constraints, 336 spare cells
-for metal-only changes, white-box checks that catch three of the four surviving mutants, and a scan capture test in
-which every flop but one listed constant captures both 0 and 1. The release note, *Bukoba-DRW release notes*, lists
-the views, the figures and the known limits of each release.
+project's own scripts. The whole `signoff run signoff/drw.toml --release` on the same build passed too. Release 1.2
+keeps the RTL, the outline, the pins and the constraints of release 1.1. Its flow builds the scan enable's and the
+resets' fanout trees without `sg13g2_buf_1`, puts repeaters on long nets of failing paths in the ECO round, and
+repairs the clock network there on the routed wires; the clock check now reads the slow corner's SPEF. The release
+note, *Bukoba-DRW release notes*, lists the views, the figures and the known limits of each release.
 
 | release | commit | release run | what changed |
 |---|---|---|---|
+| 1.2 | `f5dab54` | run 31 | no `sg13g2_buf_1` in the scan enable and reset trees, ECO repeaters and clock round, clock check on the slow SPEF |
 | 1.1 | `a4dc851` | run 25 | transition limits of 1.0 ns (data) and 0.22 ns (clock network), spare cells, clock slew repair, mutant and scan capture checks |
 | 1.0 | `bcfb516` | run 22 | first signed-off release |
 
-The scan enable's and the resets' fanout trees of release 1.1 are still built mostly of `sg13g2_buf_1`, within the
-transition limits. Commit `7e7dec9`, after the release, keeps that cell out of timing-driven global placement too.
-Run 26 built it and found the scan enable's tree of `sg13g2_buf_2` at global route, but stopped in its ECO round on
-another fault, a held register that the round had widened, which `158f94d` fixes. Run 27 built that commit through
-the ECO round, which ended 0.024 ns short of setup at slow on one endpoint. Neither commit is released. Since
-they change the flow, `make signoff` on a later commit builds a layout that the committed views and
-`runs/signoff.csv` of release 1.1 no longer match, until both are written again from such a build.
+| figure | release 1.2 (run 31) | release 1.1 (run 25) | release 1.0 (run 22) |
+|---|---|---|---|
+| placed cells, without fill | 33,726; 33,278 without the 336 spares and their 112 tie cells | 33,763; 33,315 without them | 33,093 (no spares) |
+| cell area, utilization | 703,432 um2, 61.77% | 696,898 um2, 61.40% | 685,555 um2, 60.76% |
+| power at typical | 56.10 mW | 56.17 mW | 55.04 mW |
+| setup WNS at slow | +0.104 ns | +0.111 ns | +0.082 ns |
+| hold WNS at fast | +0.070 ns | +0.043 ns | +0.066 ns |
+| worst slew at slow, data and clock network | 0.889 ns and 0.187 ns | 0.980 ns and 0.177 ns | 2.441 ns and 0.228 ns |
 
 ## Targets and results
 
@@ -38,28 +40,28 @@ slot that advances by one macroblock row, instead of multiplying the line by the
 spread over 1 mm and whose product nets went round the north banks. The write requests at the port are unchanged.
 The specification's section *RTL freeze* gives the details.
 
-| target | specification | release 1.1 (run 25) | release 1.0 (run 22) |
+| target | specification | release 1.2 (run 31) | release 1.1 (run 25) |
 |---|---|---|---|
-| core clock at slow (1.08 V, 125 C) with 5% OCV | 7.2727 ns, 220 ps setup uncertainty | setup WNS +0.111 ns at slow, +1.923 ns at typical, +2.750 ns at fast | +0.082, +1.728, +2.623 ns |
-| hold at slow, typical and fast | 50 ps uncertainty | hold WNS +0.043 ns at fast, +0.109 ns at typical, +0.118 ns at slow, in both modes | +0.066, +0.128, +0.168 ns |
-| APB clock and shift mode | 20 ns and 40 ns, 400 ps uncertainty | met; shift-mode setup +0.864 ns at slow | met; +0.701 ns |
+| core clock at slow (1.08 V, 125 C) with 5% OCV | 7.2727 ns, 220 ps setup uncertainty | setup WNS +0.104 ns at slow, +2.053 ns at typical, +2.744 ns at fast | +0.111, +1.923, +2.750 ns |
+| hold at slow, typical and fast | 50 ps uncertainty | hold WNS +0.070 ns at fast, +0.115 ns at typical, +0.181 ns at slow, in both modes | +0.043, +0.109, +0.118 ns |
+| APB clock and shift mode | 20 ns and 40 ns, 400 ps uncertainty | met; shift-mode setup +0.745 ns at slow | met; +0.864 ns |
 | throughput | `block_cycles * lanes` at most 32 | 8.000 x 4 = 32.0 over a whole macroblock row; 16.0 x 2 = 32.0 at `LANES = 2` (`make bench-lanes2`, CI) | the same |
-| outline | die area at most 1,827,430 um2, fixed at RTL freeze | 1655.64 x 1103.76 um die (1,827,429 um2); 61.40% utilization after routing | the same die; 60.76% |
-| transitions at slow | 1.0 ns on data pins, 0.22 ns on the clock network (the constraints) | worst data pin 0.980 ns, 628 pins over 0.7 ns; worst clock network pin 0.177 ns (`make slew-report`, `make clock-check`) | the kit's 2.507 ns only: worst 2.441 ns, 1,011 data pins over 1.0 ns |
-| scan | balanced chains over both domains | 11 chains of 472 or 473 flops on `clk`, 1 of 472 on `apb_pclk`; shift and 896 captures pass on the final netlist, and every flop but one listed constant captures both 0 and 1 (`make scan-sim`) | the same chains; 64 captures, 31% of the flops never changed |
-| pins | input west, write port east, APB and scan north, `clk` at the south-west corner | held (`make lef-check`, `make floorplan-check` in CI) | held |
-| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | held (sign-off's routing check, `make lef-check`) | held |
-| clock insertion at slow | at most 2.7 ns from the corner pin, skew at most 0.6 ns | 2.049 ns and 0.549 ns on the ECO database's SPEF; trunk 0.740 ns, taps 0.455 ns, leaves 0.957 ns, each within its budget of 0.8, 0.5 and 1.0 ns (`make clock-check`); 2.105 and 0.569 ns with the slow corner's SPEF (run 24) | 2.035 and 0.411 ns |
-| clock pins and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | worst clock pin 102.3 ps; `clk` port registers within 0.310 ns of the mean | 95.7 ps; 0.213 ns |
-| routing | no overflow, no violation | no global-route overflow (27.21% of capacity); no router marker | 27.04% |
-| capacitance, fanout | the kit's and the constraints' limits | no pin over | no pin over |
-| DRC and LVS | the kit's decks, no waiver | DRC clean (862 KLayout rules), LVS clean | clean |
+| outline | die area at most 1,827,430 um2, fixed at RTL freeze | 1655.64 x 1103.76 um die (1,827,429 um2); 61.77% utilization after routing | the same die; 61.40% |
+| transitions at slow | 1.0 ns on data pins, 0.22 ns on the clock network (the constraints) | worst data pin 0.889 ns, 200 pins over 0.7 ns (`make slew-report`); worst clock network pin 0.187 ns with the slow SPEF (`make clock-check`); no `sg13g2_buf_1` in the scan enable or reset trees | 0.980 ns, 628 over 0.7 ns; 0.177 ns (run 24); 903 `sg13g2_buf_1` in the scan enable tree |
+| scan | balanced chains over both domains | 11 chains of 472 or 473 flops on `clk`, 1 of 472 on `apb_pclk`; shift and 896 captures pass on the final netlist, and every flop but one listed constant captures both 0 and 1 (`make scan-sim`) | the same |
+| pins | input west, write port east, APB and scan north, `clk` at the south-west corner | held (`make lef-check`, `make floorplan-check` in CI) | the same |
+| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | held (sign-off's routing check, `make lef-check`) | the same |
+| clock insertion at slow | at most 2.7 ns from the corner pin, skew at most 0.6 ns | 2.116 ns and 0.590 ns with the slow SPEF of the views; trunk 0.755 ns, taps 0.468 ns, leaves 0.936 ns, each within its budget of 0.8, 0.5 and 1.0 ns (`make clock-check`) | 2.105 and 0.569 ns with the same SPEF (run 24); 2.049 and 0.549 ns on the nominal SPEF |
+| clock pins and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | worst clock pin 95.4 ps; `clk` port registers within 0.317 ns of the mean | 102.3 ps; 0.310 ns |
+| routing | no overflow, no violation | no global-route overflow (28.12% of capacity); no router marker | 27.21% |
+| capacitance, fanout | the kit's and the constraints' limits | no pin over | the same |
+| DRC and LVS | the kit's decks, no waiver | DRC clean (862 KLayout rules and the extra rules), LVS clean | DRC clean (862 KLayout rules), LVS clean |
 | antennas | the kit's rules | none | none |
-| static IR drop | at most 3% per rail | 0.106% (VSS), 0.096% (VDD) | 0.105% (VSS), 0.102% (VDD) |
-| power | on the bench workload | 56.17 mW at the typical corner, 7.2727 ns | 55.04 mW |
-| planned size | about 32,000 placed cells | 33,315 cells without the spares, 33,763 with the 336 spare cells and their 112 tie cells (without fill); 696,898 um2 of cell area | 33,093 cells, 685,555 um2 |
-| mutants | 26 of 30 drawn, 14 of 20 in control logic | 28 and 18 by the main bench, which binds at a release; 29 and 20 with the clock gate checks (survivor 25) | 28 and 18 |
-| hand-off views | committed views equal a fresh build | `rebuilt` passes on the abstract, both timing models and the four constraint files; port timing of the models within 3.9 ps of the flat block (`make port-timing`) | within 3.6 ps |
+| static IR drop | at most 3% per rail | 0.102% (VSS), 0.111% (VDD) | 0.106% (VSS), 0.096% (VDD) |
+| power | on the bench workload | 56.10 mW at the typical corner, 7.2727 ns | 56.17 mW |
+| planned size | about 32,000 placed cells | 33,278 cells without the spares, 33,726 with the 336 spare cells and their 112 tie cells (without fill); 703,432 um2 of cell area | 33,315 and 33,763 cells, 696,898 um2 |
+| mutants | 26 of 30 drawn, 14 of 20 in control logic | 28 and 18 by the main bench, which binds at a release; 29 and 20 with the clock gate checks (survivor 25); RTL unchanged | the same |
+| hand-off views | committed views equal a fresh build | `rebuilt` passes on the abstract, both timing models and the four constraint files; port timing of the models within 6.6 ps of the flat block (`make port-timing`) | within 3.9 ps |
 
 Closed: every target above and each finding of *Design review*. Open: nothing in `signoff/pending`, and no listed
 miss. The known limits, among them the weaknesses found by reasoning and the test gaps, are listed in the release
@@ -91,8 +93,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 `views/` holds the small views: the abstract `drw.lef`, the timing models `drw_slow.lib` and `drw_fast.lib`, and the
 stand-alone constraints `drw_func_slow.sdc`, `drw_func_fast.sdc`, `drw_shift_slow.sdc` and `drw_shift_fast.sdc`. They
-were written from run 24's ECO database (`build/flow/results/ihp-sg13g2/drw/eco/6_final.odb`), and run 25, the release
-run of 1.1, rebuilt them equal. Sign-off compares each of them with the copy that
+were written from run 30's ECO database (`build/flow/results/ihp-sg13g2/drw/eco/6_final.odb`), and run 31, the release
+run of 1.2, rebuilt them equal. Sign-off compares each of them with the copy that
 `make signoff` writes under `build/views/` (`[[rebuilt]]` in `signoff/drw.toml`), so you commit them again whenever
 the final database changes.
 
@@ -110,5 +112,5 @@ Bukoba-DRW* describes each view.
 - `doc/design_review.rst`: the review of the plan and what covers each finding.
 - `doc/verification.rst`: the bench's runs, the own scripts and the surviving mutants.
 - `doc/integration.rst`: what the SoC needs to place the block.
-- `doc/release.rst`: releases 1.1 and 1.0, with their views, figures and known limits.
+- `doc/release.rst`: releases 1.2, 1.1 and 1.0, with their views, figures and known limits.
 - `runs/`: one record for each run that decided something, and `runs/runs.csv`.
