@@ -151,6 +151,9 @@ signoff:
 	for check in spare-report spare-report-case; do \
 	  $(MAKE) --no-print-directory -C $(DRW_ROOT) $$check SPARE_DB=$$results/6_final.odb || failed="$$failed $$check"; \
 	done; \
+	for check in power-table power-table-case; do \
+	  $(MAKE) --no-print-directory -C $(DRW_ROOT) $$check POWER_RUN=$(SIGNOFF_FULL) || failed="$$failed $$check"; \
+	done; \
 	for item in $$failed; do grep -q "^$$item " $(DRW_ROOT)/signoff/pending || { echo "signoff: $$item failed and is not pending"; exit 1; }; done; \
 	echo "signoff: done on the $$stage database, failed:$${failed:- none}"
 

@@ -11,6 +11,7 @@ CHECKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 .PHONY: scan-sim scan-sim-case scan-capture-case scan-constants-case scan-spare-case xcheck xcheck-case
 .PHONY: xcheck-reset-case clock-check clock-check-case
 .PHONY: bench-lanes2 bench-lanes2-case
+.PHONY: power-table power-table-case
 
 # Scan shift and capture simulation: make scan-sim [SCAN_DB=...] or [SCAN_NETLIST=...] [SCAN_REFERENCE=...]
 SCAN_DB ?= $(CHECKS_RESULTS)/3_place.odb
@@ -291,3 +292,32 @@ spare-report-case:
 	@grep -q '^spare_report: FAIL  cluster 11 holds 0 sg13g2_mux2_1, planned 1$$' $(SPARE_WORK)/bad.log
 	@rm -f $(SPARE_WORK)/bad.odb
 	@echo "spare-report-case: pass, the connected output and the missing cell were both found"
+
+# Power by group, unit and clock from a sign-off run: make power-table [POWER_RUN=...]
+POWER_RUN ?= $(CHECKS_ROOT)/build/signoff-runs/full
+POWER_WORK = $(CHECKS_WORK)/power
+POWER_TABLE = openroad -python -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/power_table.py
+power-table:
+	@mkdir -p $(POWER_WORK)
+	@$(POWER_TABLE) --run $(POWER_RUN) --out $(POWER_WORK)/power_table.txt > $(POWER_WORK)/power_table.log 2>&1; status=$$?; \
+	  grep '^power_table' $(POWER_WORK)/power_table.log; grep -q '^power_table: pass$$' $(POWER_WORK)/power_table.log && [ $$status -eq 0 ]
+
+# The same run with a power line cut short, and with the clock figure 1 mW high, must fail on each
+POWER_CASE = $(CHECKS_CASES)/power_table_bad_run.py
+power-table-case:
+	@mkdir -p $(POWER_WORK)
+	@echo "power-table-case: expecting the table to refuse the runs from $(POWER_CASE)"
+	@python3 $(POWER_CASE) $(POWER_RUN) $(POWER_WORK)/bad
+	@if $(POWER_TABLE) --run $(POWER_WORK)/bad/short_line > $(POWER_WORK)/short_line.log 2>&1; then \
+	  echo "power-table-case: FAIL, the run with a short power line passed"; exit 1; fi
+	@grep 'FAIL' $(POWER_WORK)/short_line.log
+	@grep -q '^power_table: FAIL, .*/short_line/power/instances.tsv line 1000 is not an instance with four powers' \
+	  $(POWER_WORK)/short_line.log || { echo "power-table-case: FAIL, line 1000 was not named"; exit 1; }
+	@if $(POWER_TABLE) --run $(POWER_WORK)/bad/clock_off > $(POWER_WORK)/clock_off.log 2>&1; then \
+	  echo "power-table-case: FAIL, the run with the clock figure 1 mW high passed"; exit 1; fi
+	@grep 'FAIL' $(POWER_WORK)/clock_off.log
+	@grep -q '^power_table: FAIL, the clock network group sums to .* report.json gives clock_power_mw ' \
+	  $(POWER_WORK)/clock_off.log && [ $$(grep -c 'FAIL' $(POWER_WORK)/clock_off.log) -eq 1 ] || \
+	  { echo "power-table-case: FAIL, the clock group alone was not named"; exit 1; }
+	@rm -rf $(POWER_WORK)/bad
+	@echo "power-table-case: pass, the short line and the clock figure were both refused"
