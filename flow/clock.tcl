@@ -131,11 +131,32 @@ while {[llength $queue]} {
     foreach item [lrange $ordered [expr {$part * [llength $ordered] / $parts}] [expr {($part + 1) * [llength $ordered] / $parts - 1}]] {
       lappend pins [get_pins "[[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName]"]
     }
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -buffer_name clk_split_${split}_$part -net_name clk_split_${split}_$part
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name clk_split_${split}_$part -net_name clk_split_${split}_$part
   }
   incr split
 }
 puts "clock: $split clock nets split to the fanout limit"
+
+# Size the builder's buffers down
+# The builder uses sg13g2_buf_16 for every buffer, and these took 19.4 of release 1.2's 56.1 mW at
+# typical, most of it their own internal power. Leaves and inner buffers get sizes of their own, so
+# that the ungated trees, which are deeper than the gated ones, keep their delay, and the slew
+# repair below sizes up those that need it.
+set sized_down [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+  set leaf 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && ([[$load getMaster] isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && [$load findITerm GCLK] eq "NULL"))} {
+      set leaf 1
+    }
+  }
+  set cell [expr {$leaf ? $::env(DRW_CLOCK_LEAF_BUFFER) : $::env(DRW_CLOCK_INNER_BUFFER)}]
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  dict incr sized_down $cell
+}
+puts "clock: tree buffers sized down: $sized_down"
 
 # Repair the slow edges of the clock networks
 # The constraints hold every clock pin to 0.22 ns at the slow corner, and placement parasitics read
@@ -147,7 +168,7 @@ set ::clock_slew_limit 0.13
 proc ::repair_clock_slews {label} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     set queue [lmap port {clk apb_pclk} { [$block findBTerm $port] getNet }]
     set sized 0
@@ -232,7 +253,7 @@ repair_clock_slews tree
 # ungated taps, so a small buffer goes in front of each leaf driver that is early, once a
 # round, with its delay at the slow corner as measured here. Where the driver also feeds
 # more of the tree, a sg13g2_buf_2 goes in front of its flops alone, for their clock slew.
-set balance_window 0.35
+set balance_window $::env(DRW_CLOCK_BALANCE_WINDOW)
 set delay_cells {sg13g2_buf_1 0.21 sg13g2_buf_2 0.15}
 for {set round 1} {$round <= 10} {incr round} {
   estimate_parasitics -placement
@@ -241,11 +262,14 @@ for {set round 1} {$round <= 10} {incr round} {
   foreach leaf [leaf_nets] {
     lassign $leaf driver flops pure
     set arrival 0.0
+    set edge 0.0
     foreach pin $flops {
       set value [get_property [get_pins $pin] arrival_max_rise]
       if {$value > $arrival} { set arrival $value }
+      set value [get_property [get_pins $pin] slew_max]
+      if {$value > $edge} { set edge $value }
     }
-    lappend timed [list $driver $flops $pure $arrival]
+    lappend timed [list $driver $flops $pure $arrival $edge]
     if {$arrival > $latest} { set latest $arrival }
   }
   set target [expr {$latest - $balance_window}]
@@ -255,10 +279,23 @@ for {set round 1} {$round <= 10} {incr round} {
     }
   }
   set added 0
+  set slowed 0
+  set smaller {}
   foreach item $timed {
-    lassign $item driver flops pure arrival
+    lassign $item driver flops pure arrival edge
     set deficit [expr {$target - $arrival}]
     if {$deficit <= 0.05} continue
+
+    # Size an early leaf's driver down first, while its edge has room
+    # This delays the leaf and saves power, where a delay buffer in front of it costs power.
+    if {[regexp {^sg13g2_buf_(4|8|16)$} [[$driver getMaster] getName] -> size]} {
+      if {$edge < $::clock_slew_limit * 0.6} {
+        lappend smaller $driver sg13g2_buf_[expr {$size / 2}]
+        incr slowed
+        continue
+      }
+    }
+
     set cell sg13g2_buf_2
     foreach {candidate delay} [expr {$pure ? $delay_cells : {}}] {
       if {$delay <= $deficit + 0.25} {
@@ -277,8 +314,12 @@ for {set round 1} {$round <= 10} {incr round} {
     insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name $name
     incr added
   }
-  puts [format "clock: balance round %d, latest leaf %.3f ns, %d leaves delayed towards %.3f ns" $round $latest $added $target]
-  if {$added == 0} break
+
+  # Swap the sizes once the buffers are in, since the estimator loses track of a swap before an insertion
+  foreach {driver cell} $smaller { $driver swapMaster [[ord::get_db] findMaster $cell] }
+  puts [format "clock: balance round %d, latest leaf %.3f ns, %d leaf drivers sized down and %d leaves delayed towards %.3f ns" \
+    $round $latest $slowed $added $target]
+  if {$added + $slowed == 0} break
 }
 
 # Repair the edges again behind the balancing buffers

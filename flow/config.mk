@@ -86,6 +86,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 # longest side of a clock gate's registers before the gate is cloned
 export DRW_GATE_SPAN = 400
+# sizes of the builder's leaf and inner buffers, before the slew repair sizes up
+export DRW_CLOCK_LEAF_BUFFER = sg13g2_buf_4
+export DRW_CLOCK_INNER_BUFFER = sg13g2_buf_8
+# arrival window at the leaves that the balancing leaves open, on placement parasitics
+export DRW_CLOCK_BALANCE_WINDOW = 0.27
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DRW_ROOT)/flow/trunk.tcl
 export POST_CTS_TCL = $(DRW_ROOT)/flow/clock.tcl

@@ -284,7 +284,8 @@ foreach inst [$block getInsts] {
   if {$gated ne "NULL" && [$gated getNet] ne "NULL"} { lappend leaf_nets [[$gated getNet] getName] }
 }
 lappend leaf_nets [[[$block findBTerm apb_pclk] getNet] getName]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+# Leave out the builder's dummy loads, since the balancing after the tree evens out the leaves
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -clk_nets [join $leaf_nets " "]]
 puts "trunk: [llength $trunk_nets] trunk nets, [llength $tap_nets] taps, [llength $leaf_nets] nets for the tree builder"

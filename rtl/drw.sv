@@ -131,6 +131,7 @@ module drw
   drw_cfg_sync u_cfg_sync (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .load_request(load_request),
     .transfer_ack(transfer_ack),
     .regs(regs),

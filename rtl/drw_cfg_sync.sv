@@ -3,6 +3,7 @@
 module drw_cfg_sync (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              load_request,
   input  logic              transfer_ack,
   input  drw_pkg::config_t  regs,
@@ -15,6 +16,7 @@ module drw_cfg_sync (
   logic             request_q;
   logic             release_q;
   logic             load_enable;
+  logic             cfg_clock;
   drw_pkg::config_t cfg_q;
 
   // The acknowledge synchronizer has no core reset, so that right after a
@@ -45,11 +47,19 @@ module drw_cfg_sync (
     end
   end
 
+  // Clock the core copy only on a load, since it holds its value between transfers
+  drw_clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(load_enable),
+    .test_enable(scan_en),
+    .gclk(cfg_clock)
+  );
+
   // load the core copy
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfg_clock or negedge rst_n) begin
     if (!rst_n) begin
       cfg_q <= '0;
-    end else if (load_enable) begin
+    end else begin
       cfg_q <= regs;
     end
   end
