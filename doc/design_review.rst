@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it. E
 severity, the fix now in the specification, and the test or run that covers it. Runs named ``test=...`` are runs of the
 top-level testbench (see *Bukoba-DRW verification*). Rows V1 to V4 come from a second reading of the plan and the
 requirements. Row C1 is a change made after the RTL freeze. Rows C2 to C4 are changes of release 1.1, which keeps
-the RTL of release 1.0.
+the RTL of release 1.0. Row C5 is the RTL change of release 1.3, whose gating plan was read for failing cases before
+it landed.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +165,15 @@ the RTL of release 1.0.
      - ``make spare-report`` and ``spare-report-case``, the scan chain check's spare rule (``scan-spare-case``),
        and sign-off's ``equiv``, ``gatesim``, ``lvs`` and ``drc`` checks on the layout with the spares (runs 23
        and 25)
+   * - C5
+     - The core's configuration copy (420 flops) held its value through a feedback multiplexer on the free clock and
+       took 2.51 mW of release 1.2's 56.10 mW, while it changes once a picture. Gating it risks a load in a different
+       cycle, data from the ``apb_pclk`` domain changing at the gated edge, flops that scan cannot shift, and a
+       gated clock running while the core reset is asserted or released.
+     - low
+     - A clock gate on the copy's load enable (``request_q & ack_sync``, both ``clk`` registers), with its test
+       enable on ``scan_en``, and the copy's asynchronous reset kept (*Bukoba-DRW specification*, section *Scan and
+       clock gating*). The enable's latch is closed while the clock is high, the APB side holds the registers from
+       the acknowledge's rise until after its fall, and in shift mode the gate is open in every cycle.
+     - sign-off's ``bench``, ``mutants``, ``equiv``, ``crossings`` and ``slack`` checks, ``make scan-sim``, ``make
+       xcheck`` and ``make power-table``, in the release run of 1.3

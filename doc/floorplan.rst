@@ -298,11 +298,19 @@ The builder balances neither the trees under the clock gates against each other 
 it, ``flow/clock.tcl`` works in three steps:
 
 #. It splits any tree net that has more than 8 loads.
-#. It gives the far half of the sinks of any leaf whose clock pins see more than 0.15 ns at the slow corner a
-   ``sg13g2_buf_8`` of their own, since sign-off holds clock pins to 150 ps at the typical corner.
-#. It times every leaf and puts a ``sg13g2_buf_1`` or ``sg13g2_buf_2`` in front of each leaf that arrives more than
-   0.35 ns before the latest, one a round, until none is. Where a leaf's driver also feeds more of the tree, a
-   ``sg13g2_buf_2`` goes in front of its flops alone.
+#. It sizes the builder's buffers down, those that drive flops or banks to ``sg13g2_buf_4``
+   (``DRW_CLOCK_LEAF_BUFFER``) and the others to ``sg13g2_buf_8`` (``DRW_CLOCK_INNER_BUFFER``). The builder uses
+   ``sg13g2_buf_16`` throughout, and in release 1.2 those buffers took 19.9 of the block's 56.1 mW, most of it their
+   own internal power.
+#. It sizes up a buffer, or gives the far half of a leaf's sinks a ``sg13g2_buf_8`` of their own, wherever a clock
+   pin sees more than 0.13 ns at the slow corner on placement parasitics.
+#. It times every leaf. A leaf that arrives more than 0.27 ns (``DRW_CLOCK_BALANCE_WINDOW``) before the latest first
+   has its driver sized down one step, while the leaf's edge is under 60% of the repair limit. Otherwise a
+   ``sg13g2_buf_1`` or ``sg13g2_buf_2`` goes in front of it, one a round, until no leaf is early. Where a leaf's
+   driver also feeds more of the tree, a ``sg13g2_buf_2`` goes in front of its flops alone.
+
+The builder adds no dummy loads (``-dont_use_dummy_load``). In release 1.2 its 291 dummy loads took 0.51 mW, and
+the balancing above evens out the leaves that they would have evened out.
 
 Run 14 also moved every leaf buffer to the centre of its sinks, which raised insertion and skew, and that step is
 dropped.

@@ -305,8 +305,9 @@ Scan and clock gating
 ---------------------
 
 Clock gates are instantiated in the RTL through ``drw_clock_gate`` (``sg13g2_slgcp_1``), with their test enable on
-``scan_en``: one for each lane's pipeline stage, each store row and each vertical buffer, and two for each writer slot
-(its word slot and its row base). Their enables include the stall. The flow replaces every flop with a scan flop and
+``scan_en``: one for each lane's pipeline stage, each store row and each vertical buffer, two for each writer slot
+(its word slot and its row base), and one for the core's configuration copy. Their enables include the stall, except
+the configuration copy's, which is the load of the transfer handshake (``drw_cfg_sync``) and loads once a transfer. The flow replaces every flop with a scan flop and
 stitches twelve chains by location, eleven in the ``clk`` domain and one in the ``apb_pclk`` domain, each within 5% of
 the longest, with no lock-up latches. No chain ends on a synchronizer's first stage. The flop counts set the number: the
 RTL has 5,194 ``clk`` flops and 472 ``apb_pclk`` flops after synthesis (``make synth``), which gives core chains of 472
@@ -482,7 +483,14 @@ floorplan. A later RTL change needs a reason from a report, a review or a failin
      - Run 14 missed setup at the slow corner by 1.974 ns (TNS -25.95 ns on 35 endpoints), all on the writer's
        address stages. Their 188 registers spread over 1 mm, and the nets of the line times pitch product went round
        the north banks.
+   * - The core's configuration copy in ``drw_cfg_sync`` is clocked through its own clock gate, whose enable is the
+       copy's load enable, instead of holding its value through a feedback multiplexer on the free clock. The loaded
+       values and the cycle of each load are unchanged.
+     - The power table of release 1.2 (run 31, ``make power-table``) gives the copy's 420 flops 2.51 mW on the free
+       clock, the largest share of any register that no gate covers, while they change once a picture.
 
 The change adds 117 flops to the writer (948 against 831 at synthesis). The upper six bits of the prior block row are
 no longer read, so synthesis drops 60 token flops in the tracker and both filters, and the ``clk`` domain grows from
-5,137 to 5,194 flops. The reworked RTL fills 53.26% of the core at the floorplan (``make floorplan``).
+5,137 to 5,194 flops. The reworked RTL fills 53.26% of the core at the floorplan (``make floorplan``). The gated
+configuration copy keeps the flop count and drops the copy's 420 multiplexers, so the RTL of release 1.3 fills 52.76%
+(``make floorplan-check``).

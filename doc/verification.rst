@@ -269,19 +269,19 @@ in a bench built with sign-off's Verilator options. ``test=pitches`` failed, and
 of ``test=pitches``, every bit of both registers with three times a pitch is 0 in some picture and 1 in another.
 
 The bench may have twelve runs at most, so ``test=core_reset`` now runs with seed 6 alone and seed 7 went to
-``test=pitches``. The sign-off run below gives the same coverage and mutant figures as with both seeds, and seed 6
-catches mutant 103 as seed 7 did.
+``test=pitches``. Before the configuration copy was gated, sign-off gave the same coverage and mutant figures with
+seed 6 alone as with both seeds, and seed 6 caught mutant 103 of that draw as seed 7 did. The same change is mutant 102
+of the current draw, and seed 6 still catches it.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-With the runs above, ``signoff run signoff/drw.toml --only lock,design,bench,coverage,mutants`` reaches 99.2% of the
-RTL's lines (521 of 525) and 97.3% of its branches (217 of 223). The clock gate checks below add nothing to either
-figure. Sign-off proves three mutants equivalent, all in the draw over all modules (24, 30 and 31), and sets one aside
-in each draw by its own rule (10 and 106). The main bench alone catches 28 of the 30 mutants drawn over all modules and
-18 of the 20 drawn in control logic, and its survivors are 23 and 25 in the draw over all modules and 108 and 109 in
-control logic. With the clock gate checks, the benches together catch 29 of 30 and 20 of 20, and only mutant 25
-survives.
+With the runs above, the sign-off run of the RTL with the gated configuration copy (commit 2e45f32) reaches 99.2% of
+the RTL's lines (521 of 525) and 97.3% of its branches (216 of 222). The clock gate checks below add nothing to either
+figure. Sign-off proves one mutant equivalent (25, drawn over all modules) and sets one aside by its own rule (105, in
+control logic). The main bench alone catches 28 of the 30 mutants drawn over all modules and 18 of the 20 drawn in
+control logic, and its survivors are 24 and 26 in the draw over all modules and 107 and 108 in control logic. With the
+clock gate checks, the benches together catch 29 of 30 and 20 of 20, and only mutant 26 survives.
 
 .. list-table::
    :header-rows: 1
@@ -291,41 +291,59 @@ survives.
      - over all modules
      - in control logic
      - survivors
+   * - gated configuration copy (commit 2e45f32), main bench
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90.0%)
+     - 24, 26, 107, 108
+   * - gated configuration copy (commit 2e45f32), main bench and clock gate checks
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - 26
    * - runs 20 to 22, main bench
      - 28 of 30 (93.3%)
      - 18 of 20 (90.0%)
-     - 23, 25, 108, 109
-   * - main bench and clock gate checks
+     - 23, 25, 108, 109 of the earlier draw
+   * - release 1.0, main bench and clock gate checks
      - 29 of 30 (96.7%)
      - 20 of 20 (100%)
-     - 25
+     - 25 of the earlier draw
 
-The second row comes from ``signoff run signoff/drw.toml --only lock,design,bench,coverage,mutants -j 8 -v`` on the
-RTL of release 1.0 with ``tb/drw_gate_check.sv`` and its ``[[extra_bench]]`` entry added:
+The first two rows come from ``signoff run signoff/drw.toml -j 6 --only lock,design,bench,coverage,mutants``, with
+``tb/drw_gate_check.sv`` as the ``[[extra_bench]]`` of ``signoff/drw.toml``. Its report gives the items ``all: 96.667 %
+(at least 85), 29 of 30 caught (1 others proved equivalent)`` and ``control: 100 % (at least 70), 20 of 20 caught (0
+others proved equivalent, 1 set aside)``, and it printed:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 104 s
-           pass all: 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent, 1 set aside)
-           pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)
+   PASS  mutants      2 of 2 items passed, 122 s
            note: all: 93.3% by the design's own bench alone, which is what binds at a release
-           note: survivor 25 (all): rtl/drw_vfilt.sv:283: u_vfilt.first_prior_row_q[0] inverted (Yosys's $dff, pin Q, bit 0 of 2)
+           note: survivor 26 (all): rtl/drw_vfilt.sv:283: u_vfilt.first_prior_row_q[0] inverted (Yosys's $dff, pin Q, bit 0 of 2)
+           note: control: set aside by rule, without proof, and redrawn: 105. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+The last two rows are the earlier draw, on the RTL before the configuration copy was gated. The fourth comes from
+``signoff run signoff/drw.toml --only lock,design,bench,coverage,mutants -j 8 -v`` on the RTL of release 1.0 with
+``tb/drw_gate_check.sv`` and its ``[[extra_bench]]`` entry added. Its items were the same as above except ``all:
+96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent, 1 set aside)``, and it reported survivor 25.
 
 Note that an extra bench does not count at a release. ``signoff run --release`` judges the main bench alone, so the
 release figures stay at 28 of 30 and 18 of 20.
 
-Before the rework of the writer's address the main bench caught 29 of 30 and 18 of 20. The difference is mutant 25,
-which the frozen RTL exposed and the reworked writer cannot, as the table explains. A former survivor, mutant 103, is
-caught by the cases added to the core reset run. These cases were written after reading the RTL around the survivor,
-and like the rest of the bench they drive and check only the ports. Survivors 23, 108 and 109 change registers whose
-value never reaches a port, and survivor 25 inverts a bit that the writer only compares with itself, so no test at the
-ports can catch them. Survivors 23, 108 and 109 were also run in ``test=core_reset`` and ``test=random_resets`` with
-the twelve seeds 20 to 31, starting from all ones. Survivor 25 was run in every bench run as they stood before
-``test=pitches`` was added, and in ``test=random``, ``test=random_resets``, ``test=stalls``, ``test=frames``,
-``test=gaps`` and ``test=core_reset`` with seeds 20 and up, starting from all ones and from random values. With the bit
-inverted at the register's input, it also passed ``test=pitches`` with seeds 7 and 20 to 23. Every one of these runs
-passed.
+Before the rework of the writer's address the main bench caught 29 of 30 and 18 of 20. The difference is the inverted
+bit of ``first_prior_row_q`` (mutant 26), which the frozen RTL exposed and the reworked writer cannot, as the table
+explains. A former survivor, mutant 102, is caught by the cases added to the core reset run. These cases were written
+after reading the RTL around the survivor, and like the rest of the bench they drive and check only the ports.
+Survivors 24, 107 and 108 change registers whose value never reaches a port, and survivor 26 inverts a bit that the
+writer only compares with itself, so no test at the ports can catch them. On the RTL before the configuration copy was
+gated, survivors 24, 107 and 108 were also run in ``test=core_reset`` and ``test=random_resets`` with the twelve seeds
+20 to 31, starting from all ones. Survivor 26 was run in every bench run as they stood before ``test=pitches`` was
+added, and in ``test=random``, ``test=random_resets``, ``test=stalls``, ``test=frames``, ``test=gaps`` and
+``test=core_reset`` with seeds 20 and up, starting from all ones and from random values. With the bit inverted at the
+register's input, it also passed ``test=pitches`` with seeds 7 and 20 to 23. Every one of these runs passed.
+
+The draw depends on the RTL, so it changed when the configuration copy was gated. In the table, the number in
+parentheses is the mutant's number in the earlier draw, which *Bukoba-DRW release notes* quotes for releases 1.0 to
+1.2.
 
 .. list-table::
    :header-rows: 1
@@ -333,37 +351,29 @@ passed.
 
    * - mutant
      - verdict
-   * - 103, ``drw_in_stage.sv`` line 46: the block number test of a picture's first beat stuck at 1
+   * - 102 (103), ``drw_in_stage.sv`` line 46: the block number test of a picture's first beat stuck at 1
      - Caught by ``test=core_reset``. After a reset in the first macroblock, the block holds row 0 of Y1 for a
        configuration transfer instead of discarding it.
-   * - 10, ``drw_cfg_sync.sv`` line 49: the core's configuration copy is never reset
-     - Set aside by sign-off. It is not visible either. After a core reset the tracker stays idle until a transfer has
-       loaded the copy again, and nothing reads the copy before that, so every picture runs with freshly loaded values.
-   * - 106, ``drw_writer.sv`` line 227: the request term of ``first_load`` stuck at 1 in slot 2
+   * - 105 (106), ``drw_writer.sv`` line 227: the request term of ``first_load`` stuck at 1 in slot 2
      - Set aside by sign-off. It is not visible either. The slot's row base register then takes the plane's base in
        every cycle before the slot's first request, and that request loads the same value.
-   * - 24, ``drw_vfilt.sv`` line 313: ``third_pass_q`` stuck at 0
+   * - 25 (24), ``drw_vfilt.sv`` line 313: ``third_pass_q`` stuck at 0
      - Proved equivalent by sign-off.
-   * - 30, ``drw_tracker.sv`` line 114: bit 3 of ``mb_row_above`` stuck at 1
-     - Proved equivalent by sign-off. The bit reaches only the upper bits of the prior block row, which the writer no
-       longer reads. The frozen RTL exposed it.
-   * - 31, ``drw_tracker.sv`` line 274: ``flush_step_q`` is never reset
-     - Proved equivalent by sign-off.
-   * - 23, ``drw_filter_lane.sv`` line 46: ``product_valid_q`` of horizontal lane 0 is never reset
+   * - 24 (23), ``drw_filter_lane.sv`` line 46: ``product_valid_q`` of horizontal lane 0 is never reset
      - Caught by the clock gate checks in ``drw_tb.test=stalls,seed=4``. Not visible at the ports. The flop drives
        only the lane's own valid, which the horizontal filter leaves unconnected, and the enable of the lane's result
        register. The stray load after a reset leaves a value that the next row with a valid lane 0 overwrites, and the
        left-edge blocks that follow a reset have lane 0 invalid, so the vertical filter and the writer ignore it. The
        stray load is the result gate's enable with no enable of the product gate since the reset.
-   * - 25, ``drw_vfilt.sv`` line 283: bit 0 of ``first_prior_row_q`` inverted
+   * - 26 (25), ``drw_vfilt.sv`` line 283: bit 0 of ``first_prior_row_q`` inverted
      - Survives. Not visible at the ports. For chroma the bit is the lowest bit of the prior macroblock row, and the
        writer only compares it with the same bit of the slot's previous request, which is inverted as well. A slot's
        first request in a picture moves the slot to its first row whatever the bit is. For luma the bit is the block's
        half, which the writer takes from the slot instead. Since the comparison's result is unchanged, no clock gate
-       enable and no SRAM pin changes either. The clock gate checks passed it in all twelve runs, from zeros and from
-       all ones. A check on the register itself would need ``first_prior_row_q``, which the mutant copy does not
-       have.
-   * - 108, ``drw_tracker.sv`` line 274: ``token_valid_q`` is never reset
+       enable and no SRAM pin changes either. On the RTL before the configuration copy was gated, the clock gate
+       checks passed it in all twelve runs, from zeros and from all ones. A check on the register itself would need
+       ``first_prior_row_q``, which the mutant copy does not have.
+   * - 107 (108), ``drw_tracker.sv`` line 274: ``token_valid_q`` is never reset
      - Caught by the clock gate checks in ``drw_tb.test=stalls,seed=4``. Not visible at the ports. Rows with the
        reset token (row 0 of Y0 in block column 0) are dispatched every cycle until the next picture's first beat.
        They read bank word 0, write row 0 of the edge-column store and shift the vertical fill buffer, and the
@@ -371,12 +381,16 @@ passed.
        the vertical lanes. The tracker's counters step on the input stage's registered take, not on this flop, so the
        picture's count is not disturbed. Each of these rows enables the horizontal filter's window gate before a beat
        has been taken.
-   * - 109, ``drw_vfilt.sv`` line 264: ``second_valid_q`` is never reset
+   * - 108 (109), ``drw_vfilt.sv`` line 264: ``second_valid_q`` is never reset
      - Caught by the clock gate checks in ``drw_tb.test=stalls,seed=4``. Not visible at the ports. One stray
        output row reaches the writer after a reset with lane 0 invalid, so it makes no request and only shifts one
        writer slot. The first block of every group in the next picture is a left-edge block, which refills its slot
        with five output rows before any request reads it. The stray row is the third gate's enable with no enable of
        the second gate since the reset.
+
+The draw of the gated RTL no longer holds three mutants of the earlier draw: 10, which left the configuration copy
+unreset in ``drw_cfg_sync.sv`` and was set aside, and 30 and 31 in ``drw_tracker.sv`` (bit 3 of ``mb_row_above`` stuck
+at 1, and ``flush_step_q`` never reset), which were proved equivalent.
 
 An earlier draw also held ``ack_q`` stuck at 0 in ``~ack_q`` of ``clear_now`` (``drw_apb_regs.sv`` line 118), so that
 an APB reset clears the registers while the acknowledge is high. ``test=apb_reset`` catches it in the sweep across the
@@ -416,11 +430,11 @@ first core reset, so a run may start from any state. It prints one line when it 
        the vertical filter's fill-row gate, the vertical filter's first, second and third gates, its third gate and
        the writer's request gate, the writer's request, line, address and port gates, and the pair, product and result
        gates of each lane of both filters (26 pairs at ``LANES`` = 4).
-     - mutants 23 (result gate of horizontal lane 0) and 109 (the vertical filter's third gate)
+     - mutants 24 (result gate of horizontal lane 0) and 108 (the vertical filter's third gate)
    * - no row before a beat
      - After a core reset, the horizontal filter's window gate, which every dispatched row enables, is not enabled
        before a beat has been taken at ``in_valid`` and ``in_ready``.
-     - mutant 108
+     - mutant 107
    * - gate names
      - Every gate that the pairs name exists in the design.
      - one copy of the file with ``u_writer.u_request_gate`` misspelled, run once and not kept
@@ -440,15 +454,16 @@ catches the same mutants from a start of zeros.
 
 With the checks bound, every run of ``bench.plusargs`` passed on the RTL and on sign-off's mutant copy with no mutant
 on, each starting from zeros and from all ones. At ``LANES`` = 2 all twelve runs passed in ``tb/bench_lanes.sh`` with
-the file added to its sources. ``test=core_reset`` with seed 6 was also run against each of the 55 mutants that
-sign-off tried in both draws, starting from all ones, and the checks failed on 23, 108 and 109 alone. From all ones
-all three fail at the first running edge after the first reset (cycle 22, and cycle 21 in ``test=stalls``). From zeros
-they fail at the mid-picture resets of ``test=core_reset``, in cycles 610 (23 and 109) and 4,456 (108). In the sign-off
-run above, the log of mutant 109 shows:
+the file added to its sources. On the RTL before the configuration copy was gated, ``test=core_reset`` with seed 6
+was also run against each of the 55 mutants that sign-off tried in both draws, starting from all ones, and the checks
+failed on 23, 108 and 109 of that draw alone (24, 107 and 108 of the current draw). From all ones all three fail at the
+first running edge after the first reset (cycle 22, and cycle 21 in ``test=stalls``). From zeros they fail at the
+mid-picture resets of ``test=core_reset``, in cycles 610 (24 and 108) and 4,456 (107). In the sign-off run of the RTL
+with the gated configuration copy (commit 2e45f32), the log of mutant 108 shows:
 
 .. code-block:: text
 
-   gate check: armed at cycle 1, 26 links over 108 clock gates
+   gate check: armed at cycle 1, 26 links over 109 clock gates
    [150000] %Error: drw_gate_check.sv:183: Assertion failed in drw_tb.dut.u_gate_check.unnamedblk5.unnamedblk9: gate check: cycle 21: u_vfilt.u_third_gate.u_cell enabled with no enable of u_vfilt.u_second_gate.u_cell since its last
 
 The checks have limits. Their rules are one-sided: they catch a gate that fires without the stage before it, not one
@@ -658,8 +673,10 @@ Before the biased patterns, the 64 uniform captures of run 20 changed 3,918 flop
 ``scan_capture_bad_gate.py`` takes the first flop from the 101st of chain 2 whose ``D`` pin is driven, through
 buffers of fanout one, by a gate that has a complement on the same inputs (``nand2`` and ``and2``, ``a21oi`` and
 ``a21o``, and so on). It replaces that gate by its complement. ``scan-capture-case`` passes only when the capture fails
-at that flop and at no other. On ``3_place.odb`` of run 22's flow the gate is ``_40715_``, which feeds
-``u_cfg_sync.cfg[255]``, and the capture fails in the 784 patterns without a core reset.
+at that flop and at no other. On ``3_place.odb`` of run 22's flow the gate was ``_40715_``, which fed
+``u_cfg_sync.cfg[255]``, and the capture failed in the 784 patterns without a core reset. With the configuration copy
+behind its clock gate that multiplexer is gone, and on the globally placed design that CI builds the script takes
+``_36624_`` (``sg13g2_a21oi_1``), which feeds ``u_tracker.state_q[2]``.
 
 ``scan_constants_bad.py`` leaves the first flop out of a copy of ``scan_constants.txt`` and lists the first flop of
 chain 0 as a constant. ``scan-constants-case`` runs the coverage check on the capture record of the last

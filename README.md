@@ -85,6 +85,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make run-views VIEWS_SOURCE=FOLDER` | writes the hand-off views from the routed database in a results folder, without running the flow |
 | `make scan-sim`, `xcheck`, `clock-check`, `lef-check`, `port-timing`, `spare-report` | the project's own sign-off scripts; each has a `-case` target that runs it on a bad input |
 | `make slew-report` | the transition distribution at the slow corner and the scan enable's buffers, a report that judges nothing |
+| `make power-table` | sign-off's power split by group (clock network, sequential, combinational, SRAM), by unit and over the clock tree's levels, with the clock gates' enable activity; it fails when its groups differ from sign-off's figures, and `power-table-case` runs it on a bad input |
 | `make bench-lanes2` | the bench at `LANES = 2`, with its bad input in `bench-lanes2-case` |
 | `make unit-image`, `route-image` | the placement coloured by unit (`runs/drw_units.png`) and the routed block without fill (`runs/drw_route.png`) |
 | `python3 model/drw_model.py generate` | writes the vectors in `tests/cases` |
