@@ -1,17 +1,17 @@
 name,figure,value
 drw,bench_block_cycles,8
 drw,bench_lanes,4
-drw,cell_area_um2,703432
+drw,cell_area_um2,642962
 drw,core_area_um2,1.7798e+06
 drw,die_area_um2,1.82743e+06
-drw,excepted_endpoints,4846
+drw,excepted_endpoints,4856
 drw,exceptions,15
-drw,hold_slack_ns,0.070343
+drw,hold_slack_ns,0.070772
 drw,lane_cycles_per_block,32
 drw,max_delays_ns,7.2727
 drw,period_ns,7.2727
-drw,power_mw,56.1014
-drw,setup_slack_ns,0.103792
-drw,synth_cells,26935
-drw,timed_endpoints,30956
-drw,wire_length_um,2.10859e+06
+drw,power_mw,42.1113
+drw,setup_slack_ns,0.187489
+drw,synth_cells,26080
+drw,timed_endpoints,30991
+drw,wire_length_um,2.02448e+06

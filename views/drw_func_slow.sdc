@@ -2,12 +2,12 @@
 
 # Written by flow/views_sdc.tcl from constraints/drw_func.sdc. Each port delay counts from the clock
 # arrival at the register nearest the mean arrival of ihp-sg13g2/drw/eco/6_final.odb at the slow corner.
-# apb_pclk: mean 0.8292 ns, register u_apb_regs.regs[248]$_DFF_P_/CLK
-set apb_pclk_arrival_early 0.7877
-set apb_pclk_arrival_late 0.8706
-# clk: mean 1.7552 ns, register u_vfilt.g_lane[1].u_lane.coef_q[18]$_DFF_P_/CLK
-set clk_arrival_early 1.6675
-set clk_arrival_late 1.8430
+# apb_pclk: mean 0.8134 ns, register u_apb_regs.regs[18]$_DFF_P_/CLK
+set apb_pclk_arrival_early 0.7728
+set apb_pclk_arrival_late 0.8542
+# clk: mean 1.7901 ns, register u_banks.luma_capture_q[126]$_DFF_P_/CLK
+set clk_arrival_early 1.7006
+set clk_arrival_late 1.8796
 
 # core clock
 set clk_period 7.2727
