@@ -35,3 +35,4 @@ working build with ECO repeaters on long nets of failing paths,28_eco_repeaters,
 release run of 6532d52 (stopped in its DRC: a clock pin over the limit with the slow SPEF),n/a,sign-off (stopped),n/a,n/a,n/a,n/a,n/a,n/a,n/a,not run
 working build with the ECO clock round,30_eco_clock_round,sign-off without DRC and LVS on the ECO database,33726,703432,61.8,+0.104,0.000,+0.070 (fast),0,not run
 release run of 1.2: plain make signoff from a clean checkout,31_release_1_2,sign-off on the ECO database,33726,703432,61.8,+0.104,0.000,+0.070 (fast),0,0
+working build with the clock tree sized for power and the gated configuration copy,32_clock_power,sign-off without DRC and LVS on the ECO database,33133,642962,58.4,+0.187,0.000,+0.071 (fast),0,not run
