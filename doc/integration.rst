@@ -6,10 +6,10 @@ edge, write requests to the frame-store queue leave on the east edge, and the AP
 north edge. The core clock enters at the southwest corner. This page gives what you need to place the block in the SoC
 and close it at the top level. Port behaviour and registers are in *Bukoba-DRW interface*.
 
-The figures below belong to the views of release 1.2, which run 30 wrote from its ECO database
-(``build/flow/results/ihp-sg13g2/drw/eco/6_final.odb``). Figures marked run 31 come from the release run of 1.2,
-which rebuilt those views equal. Figures marked run 20 are those of release 1.0 where the later flows left them
-unchanged (the outline, layers and pins).
+The figures below belong to the views of release 1.3, which run 32 wrote from its ECO database
+(``build/flow/results/ihp-sg13g2/drw/eco/6_final.odb``). Figures marked run 33 come from the release run of 1.3, a
+``make signoff`` on a clean checkout of the commit that holds those views, which rebuilt them equal. The signal pins
+stand at new positions on their edges against release 1.2, so take the new abstract (see *Pins*).
 
 Outline and layers
 ------------------
@@ -23,19 +23,19 @@ Outline and layers
      - from
    * - die, origin at the lower left corner
      - 1655.64 x 1103.76 um
-     - run 20, sign-off
+     - run 32, sign-off
    * - core
      - 10.08, 7.56 to 1644.96, 1096.20 um
-     - run 20, sign-off
+     - run 32, sign-off
    * - signal routing inside the block
      - Metal1 to Metal5
-     - run 20, sign-off
+     - run 32, sign-off
    * - block supply pins
      - TopMetal1
-     - run 20, ``make lef-check``
+     - run 32, ``make lef-check``
    * - free for the SoC over the block
      - TopMetal2
-     - run 20, ``make lef-check``
+     - run 32, ``make lef-check``
 
 The LEF obstructs Metal1 to Metal5 over the whole outline, and TopMetal1 carries the block's supply stripes, so route
 over the block on TopMetal2 only.
@@ -44,7 +44,7 @@ Pins
 ----
 
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the north edge. No pin is on the south edge.
-Positions are pin centres in um from the die's lower left corner, taken from the abstract that run 20 wrote. Within a
+Positions are pin centres in um from the die's lower left corner, taken from the abstract that run 32 wrote. Within a
 span the pin placer set the order, so the bits of a bus are not in index order. The LEF gives every pin's exact shape.
 
 West edge (Metal3), from south to north:
@@ -59,11 +59,11 @@ West edge (Metal3), from south to north:
      - ``clk``
    * - 15.54
      - ``rst_n``
-   * - 196.14 to 534.66
+   * - 130.62 to 529.62
      - ``in_data[63:0]``
    * - 535.50 to 551.46
-     - ``in_hdr[16:0]`` and ``in_hdr[19]``, with ``in_valid`` (545.58) and ``in_ready`` (546.42) among them
-   * - 554.82 to 555.66
+     - ``in_hdr[16:0]`` and ``in_hdr[19]``, with ``in_ready`` (548.94) and ``in_valid`` (551.46) among them
+   * - 568.26 to 569.10
      - ``in_hdr[18:17]``
 
 East edge (Metal3), from south to north:
@@ -76,14 +76,14 @@ East edge (Metal3), from south to north:
      - pins
    * - 325.50 to 326.34
      - ``wr_addr[1:0]``, which are always 0
-   * - 522.06
+   * - 522.90
      - ``wr_ready``
-   * - 623.70
+   * - 632.10
      - ``wr_valid``
-   * - 683.34 to 759.78
-     - ``wr_data[31:0]`` except ``wr_data[18]``, with ``wr_addr[10:2]`` among them
-   * - 760.62 to 778.26
-     - ``wr_addr[31:11]``, with ``wr_data[18]`` (763.98)
+   * - 700.98 to 769.86
+     - ``wr_data[31:0]``, with ``wr_addr[10:2]`` and ``wr_addr[31:21]`` among them
+   * - 770.70 to 778.26
+     - ``wr_addr[20:11]``
 
 North edge (Metal2), from west to east:
 
@@ -93,26 +93,24 @@ North edge (Metal2), from west to east:
 
    * - x (um)
      - pins
-   * - 50.40 to 149.28
-     - ``apb_pwdata`` and ``apb_prdata`` bits, with ``scan_in[11]`` (53.28), ``scan_out[0]`` (54.24),
-       ``apb_presetn`` (114.72), ``scan_in[0]`` (120.48), ``test_mode`` (121.44), ``scan_in[1]`` (129.12) and
-       ``scan_out[1]`` (145.44)
-   * - 150.24
-     - ``scan_out[11]``
-   * - 188.64 to 277.92
-     - ``apb_pwdata`` and ``apb_prdata`` bits, with ``scan_out[2]`` (240.48) and ``scan_in[2]`` (261.60)
-   * - 283.68 to 293.28
-     - ``apb_pwrite``, ``apb_prdata[16]``, ``apb_pslverr``, ``apb_psel``, ``apb_penable``, ``apb_pready``
-   * - 299.04 to 342.24
-     - ``apb_pwdata`` and ``apb_prdata`` bits, with ``scan_in[3]`` (333.60) and ``apb_paddr[3:2]`` (334.56 and
-       335.52)
-   * - 361.44 to 470.88
+   * - 50.40 to 150.24
+     - ``apb_pwdata`` and ``apb_prdata`` bits, with ``scan_in[11]`` (60.00), ``scan_in[0]`` (121.44),
+       ``scan_out[0]`` (132.96), ``apb_presetn`` (143.52), ``test_mode`` (145.44), ``apb_pready`` (148.32) and
+       ``apb_pslverr`` (149.28)
+   * - 176.16 to 183.84
+     - ``apb_penable``, ``apb_psel``, ``apb_pwrite``
+   * - 187.68 to 229.92
+     - ``apb_prdata`` bits, with ``scan_out[11]`` (209.76), ``scan_in[1]`` (213.60) and ``scan_out[1]`` (219.36)
+   * - 257.76 to 342.24
+     - ``apb_pwdata`` and ``apb_prdata`` bits, with ``apb_paddr[3:2]`` (300.00 and 300.96), ``scan_in[2]``
+       (306.72), ``scan_in[3]`` (324.96) and ``scan_out[2]`` (325.92)
+   * - 359.52 to 431.52
      - ``apb_pwdata`` and ``apb_prdata`` bits
-   * - 480.48
-     - ``scan_in[4]``
-   * - 487.20 to 507.36
-     - ``apb_paddr[11:4]``, with ``apb_pwdata`` bits and ``scan_out[3]`` (490.08)
-   * - 514.08 to 534.24
+   * - 432.48 to 439.20
+     - ``apb_paddr[11:4]``
+   * - 443.04 to 488.16
+     - ``apb_pwdata`` bits, with ``scan_in[4]`` (470.88) and ``scan_out[3]`` (487.20)
+   * - 504.48 to 534.24
      - ``scan_en``, ``apb_pwdata`` bits, ``apb_pclk`` (519.84), ``apb_paddr[1:0]``, ``scan_in[10:5]`` and
        ``scan_out[10:4]``
 
@@ -121,7 +119,7 @@ Views
 
 ``make views`` writes the hand-off views under ``build/views/``, and ``make run-views VIEWS_SOURCE=FOLDER`` writes
 them from a routed database that is already built. The abstract, the timing models and the constraints are also
-committed under ``views/``. Those copies were written by run 30 from its ECO database.
+committed under ``views/``. Those copies were written by run 32 from its ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -171,29 +169,30 @@ extraction and 5% derates.
      - from
    * - ``clk``
      - slow
-     - 1.755 ns
-     - 1.438 ns
-     - run 30, sign-off
+     - 1.790 ns
+     - 2.023 ns
+     - run 32, sign-off
    * - ``clk``
      - fast
-     - 0.798 ns
-     - 0.652 ns
-     - run 30, sign-off
+     - 0.791 ns
+     - 0.884 ns
+     - run 32, sign-off
    * - ``apb_pclk``
      - slow
-     - 0.829 ns
-     - 0.703 ns
-     - run 30, sign-off
+     - 0.813 ns
+     - 0.932 ns
+     - run 32, sign-off
    * - ``apb_pclk``
      - fast
-     - 0.365 ns
-     - 0.309 ns
-     - run 30, sign-off
+     - 0.334 ns
+     - 0.289 ns
+     - run 32, sign-off
 
 These arrivals count from an ``sg13g2_buf_4`` that drives the clock pin, as the constraints specify for every
-input. Without that driver, the reference registers' late arrival is 0.058 ns (``clk``) and 0.134 ns (``apb_pclk``)
-less at slow, and 0.021 ns and 0.040 ns less at fast (OpenSTA on run 21's ECO database). The timing models leave the
-driver out of their clock tree paths below, and your timer adds the delay of your own clock driver.
+input. Without that driver, the reference registers' late arrival is 0.056 ns (``clk``) and 0.126 ns (``apb_pclk``)
+less at slow, and 0.020 ns and 0.036 ns less at fast (OpenSTA on run 32's netlist and SPEF with the views' functional
+constraints, read with and without their ``set_driving_cell`` line). The timing models leave the driver out of their
+clock tree paths below, and your timer adds the delay of your own clock driver.
 
 The specification caps the ``clk`` tree at 2.7 ns of insertion and 0.6 ns of skew at the slow corner, measured with
 the late derate at every flop and SRAM clock pin. The project's clock check (``make clock-check``) measures this,
@@ -208,31 +207,33 @@ together with the three parts of the tree against the budgets of *Bukoba-DRW flo
      - limit or budget
      - from
    * - latest ``clk`` arrival
-     - 2.116 ns
+     - 2.150 ns
      - 2.7 ns
-     - run 30, ``make clock-check``
+     - run 32, ``make clock-check``
    * - skew
-     - 0.590 ns
+     - 0.367 ns
      - 0.6 ns
-     - run 30, ``make clock-check``
+     - run 32, ``make clock-check``
    * - trunk, from the pin to the taps
-     - 0.755 ns
+     - 0.757 ns
      - 0.8 ns
-     - run 30, ``make clock-check``
+     - run 32, ``make clock-check``
    * - taps
-     - 0.468 ns
+     - 0.457 ns
      - 0.5 ns
-     - run 30, ``make clock-check``
+     - run 32, ``make clock-check``
    * - leaves, to the flop and SRAM clock pins
-     - 0.936 ns
+     - 1.149 ns
      - 1.0 ns
-     - run 30, ``make clock-check``
+     - run 32, ``make clock-check``
    * - transition at any pin of either clock network
-     - 0.187 ns
+     - 0.191 ns
      - 0.22 ns
-     - run 30, ``make clock-check``
+     - run 32, ``make clock-check``
 
-Run 30 ran the check on its ECO database with the slow SPEF of its views, as ``make signoff`` now does.
+Run 32 ran the check on its ECO database with the slow SPEF of its views, as ``make signoff`` does. The leaves, worst
+at the clock pin of bank 7, exceed their budget of 1.0 ns. The check reports the three parts without judging them,
+and the insertion and skew that the specification caps are within their limits.
 
 Port budgets
 ------------
@@ -317,8 +318,8 @@ core reset are in *Bukoba-DRW interface*, section *Resets*.
 The block's own constraints put each port delay on the clock arrival at the register nearest the mean arrival of the
 block's registers. The hand-off constraints give that arrival as two numbers for each clock, the early and the late
 arrival with the 5% derates, and count every ``-max`` delay from the late one and every ``-min`` delay from the early
-one. ``make port-timing`` times the flat block with both forms, and on run 30's views it found the port slacks equal
-within 0.2 ps in both modes at both corners.
+one. ``make port-timing`` times the flat block with both forms, and on run 32's views it found the port slacks equal
+within 0.2 ps at slow and 0.1 ps at fast, in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -332,21 +333,21 @@ within 0.2 ps in both modes at both corners.
      - early
      - late
    * - slow
-     - 1.7552 ns
-     - 1.6675 ns
-     - 1.8430 ns
-     - 0.8292 ns
-     - 0.7877 ns
-     - 0.8706 ns
+     - 1.7901 ns
+     - 1.7006 ns
+     - 1.8796 ns
+     - 0.8134 ns
+     - 0.7728 ns
+     - 0.8542 ns
    * - fast
-     - 0.7977 ns
-     - 0.7578 ns
-     - 0.8376 ns
-     - 0.3652 ns
-     - 0.3470 ns
-     - 0.3835 ns
+     - 0.7914 ns
+     - 0.7519 ns
+     - 0.8310 ns
+     - 0.3336 ns
+     - 0.3169 ns
+     - 0.3502 ns
 
-These figures stand in the header of each constraint file that run 30 wrote from its ECO database.
+These figures stand in the header of each constraint file that run 32 wrote from its ECO database.
 
 Timing models
 -------------
@@ -366,16 +367,16 @@ the earliest for hold. Only ``in_ready``, the AND of two registers, has them.
      - slow
      - fast
    * - ``clk``, earliest and latest rise
-     - 1.38422 ns, 1.93485 ns
-     - 0.63286 ns, 0.91739 ns
+     - 1.62273 ns, 1.96919 ns
+     - 0.72342 ns, 0.86535 ns
    * - ``apb_pclk``, earliest and latest rise
-     - 0.57497 ns, 0.71478 ns
-     - 0.27085 ns, 0.33502 ns
+     - 0.58981 ns, 0.81253 ns
+     - 0.25482 ns, 0.34062 ns
 
-The figures are those of the models that run 30 wrote. ``make port-timing`` compares every arc with the flat block at
-the same corner. On run 30's views all 520 arcs at each corner agree within 5.3 ps at slow and 6.6 ps at fast (the
-test's tolerance is 10 ps). The widest are at ``wr_addr[12]``; on release 1.1's views all arcs were within 2.5 and
-3.9 ps. Why that output's arcs moved was not read.
+The figures are those of the models that run 32 wrote. ``make port-timing`` compares every arc with the flat block at
+the same corner. On run 32's views all 520 arcs at each corner agree within 3.1 ps at slow and 2.8 ps at fast (the
+test's tolerance is 10 ps), the widest at the clock-to-output arcs of ``scan_out`` bits. On release 1.2's views they
+agreed within 5.3 and 6.6 ps, widest at ``wr_addr[12]``, and why that output's arcs had moved was not read.
 
 Power
 -----
@@ -386,9 +387,8 @@ every 75.6 um, from ``VSS`` at x = 23.68 um to ``VDD`` at x = 1617.48 um. Connec
 cross the stripes.
 
 The specification's static IR drop limit of 3% per rail covers the block and the SoC grid together, because their
-drops add. The block's
-own drop was computed with ideal supplies at its TopMetal1 pins, at 1.2 V and with the power of the bench workload
-(56.10 mW at the typical corner, run 31). The rest of the 3% is left to your grid up to those pins.
+drops add. The block's own drop was computed with ideal supplies at its TopMetal1 pins, at 1.2 V and with the power of
+the bench workload (42.11 mW at the typical corner, run 32). The rest of the 3% is left to your grid up to those pins.
 
 .. list-table::
    :header-rows: 1
@@ -399,13 +399,13 @@ own drop was computed with ideal supplies at its TopMetal1 pins, at 1.2 V and wi
      - left to the SoC
      - from
    * - ``VDD``
-     - 0.11% (1.33 mV)
-     - 2.89% (34.7 mV)
-     - run 31, sign-off
-   * - ``VSS``
-     - 0.10% (1.23 mV)
+     - 0.10% (1.18 mV)
      - 2.90% (34.8 mV)
-     - run 31, sign-off
+     - run 33, sign-off
+   * - ``VSS``
+     - 0.09% (1.11 mV)
+     - 2.91% (34.9 mV)
+     - run 33, sign-off
 
 Spare cells
 -----------
@@ -434,15 +434,15 @@ one clock only, with no lock-up latch.
    * - 0 to 4 and 6 to 9
      - ``clk``
      - 472
-     - run 31, ``make scan-sim``
+     - run 32, ``make scan-sim``
    * - 5 and 10
      - ``clk``
      - 473
-     - run 31, ``make scan-sim``
+     - run 32, ``make scan-sim``
    * - 11
      - ``apb_pclk``
      - 472
-     - run 31, ``make scan-sim``
+     - run 32, ``make scan-sim``
 
 A load therefore takes 473 shift cycles. ``scan_en`` and ``test_mode`` are timed against ``clk``, so their paths to
 the ``apb_pclk`` registers cross clock domains. Change them while both clocks are stopped.

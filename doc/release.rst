@@ -5,6 +5,173 @@ Each release of ``drw`` is a commit whose plain ``make signoff`` from a clean ch
 project's own scripts passing, and whose whole ``signoff run signoff/drw.toml --release`` passed on the same build.
 The newest release comes first.
 
+Release 1.3
+-----------
+
+Release 1.3 of ``drw`` is commit ``6a12e10``. It keeps the outline, the pin names and edges, the function, the
+clocks and the constraints of release 1.2, and lowers the block's power on the bench workload from 56.10 to 42.11 mW at typical.
+The power table of release 1.2 (``make power-table``, ``runs/31_power_table.rst``) set the order of the changes:
+
+* The clock step sizes the tree builder's buffers down, those that drive flops or banks to ``sg13g2_buf_4`` and the
+  others to ``sg13g2_buf_8``, and its slew repair sizes up only where a clock pin needs it. The builder had used
+  ``sg13g2_buf_16`` for all 1,664 of its buffers under ``clk``, which took 19.87 mW.
+* Balancing sizes an early leaf's driver down before it adds a delay buffer, to a window of 0.27 ns instead of
+  0.35 ns, and the builder adds no dummy loads (*Bukoba-DRW floorplan*, section *Clock plan*).
+* The core's configuration copy, 420 flops that change once a picture and took 2.51 mW on the free clock, is
+  clocked through its own RTL clock gate on its load enable (*Bukoba-DRW specification*, section *RTL freeze*, and
+  row C5 of *Design review*). The bench, which is locked for this release, passes unchanged.
+* ``make power-table`` splits sign-off's power by group, unit and clock tree level, and ``make signoff`` runs it.
+
+Release run
+~~~~~~~~~~~
+
+The release run, run 33, is a plain ``make signoff`` on a clean checkout of ``6a12e10``, with an empty build folder
+and 8 threads. It stamped the input digests of run 32 at every stage and repeated that run's flow, ECO round and
+views exactly, and its sign-off step compared the figures with ``runs/signoff.csv`` (written from run 32) and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS drw: 32 passed; not applicable: frozen, levels
+   signoff: done on the eco database, failed: none
+
+Its DRC ran the kit's 862 KLayout rules and the extra rules (2385 s) and found no marker, and its LVS compared
+232,676 instances and 33,341 nets with no fault. The crossings check passed with the configuration copy behind its
+gate, in both modes. The project's own scripts passed on the ECO database and each refused its bad input: the scan
+shift and capture simulation, the four-state reset check, the clock check on the views' slow SPEF, the abstract
+check, the port timing of the models, the spare report and the power table. The whole ``signoff run
+signoff/drw.toml -D stage=eco --release`` on the same build also passed, with the same 32 checks.
+
+Views
+~~~~~
+
+The small views are committed under ``views/``, written by run 32 from its ECO database in ``6a12e10``. The abstract
+keeps the outline, the pin names, their edges, bands and layers, and the supply pins, but not the signal pins'
+positions. The flow's pin placer puts each pin within its band after global placement, and the gated configuration
+copy changed the placement, so every signal pin but ``clk`` and ``rst_n`` stands at a new place on its edge (for
+example ``in_data`` now spans 130.62 to 529.62 um on the west edge, against 196.14 to 534.66 um). An SoC that placed
+release 1.2 must take the new abstract and route to the new positions. *Integrating Bukoba-DRW* gives the pin tables
+and the figures of the timing models.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3, run 33
+     - release 1.2, run 31
+   * - power on the bench workload at typical
+     - 42.11 mW
+     - 56.10 mW
+   * - clock network, sequential, combinational, SRAM
+     - 9.48, 19.72, 8.92 and 4.00 mW
+     - 20.52, 22.40, 9.19 and 4.00 mW
+   * - ``clk`` clock network
+     - 2,490 buffers (768 ``sg13g2_buf_4``, 523 ``sg13g2_buf_8``, 42 ``sg13g2_buf_16``, 836 ``sg13g2_buf_1`` and
+       321 ``sg13g2_buf_2``) and 160 clock gates, 16 levels
+     - 2,005 buffers and inverters (1,664 ``sg13g2_buf_16``, 291 dummy loads) and 150 clock gates, 15 levels
+   * - ``apb_pclk`` clock network
+     - 107 buffers, 5 levels
+     - 160 buffers and inverters, 7 levels
+   * - flops of ``clk`` behind an RTL clock gate
+     - 5,017 of 5,194 (96.6%)
+     - 4,597 of 5,194 (88.5%)
+   * - clock insertion and skew of ``clk`` at slow (``make clock-check``, views' slow SPEF)
+     - 2.150 ns and 0.367 ns against 2.7 ns and 0.6 ns
+     - 2.116 ns and 0.590 ns
+   * - setup WNS, functional mode
+     - +0.187 ns at slow, +1.912 ns at typical, +2.766 ns at fast
+     - +0.104, +2.053, +2.744 ns
+   * - setup WNS, shift mode
+     - +1.036 ns at slow
+     - +0.745 ns
+   * - hold WNS, both modes
+     - +0.071 ns at fast, +0.122 ns at typical, +0.162 ns at slow
+     - +0.070, +0.115, +0.181 ns
+   * - routed database before the ECO round, at slow and fast
+     - setup +0.203 ns (TNS 0), hold -0.006 ns (TNS -0.006 ns); two ECO rounds
+     - setup -0.844 ns (TNS -3.679 ns), hold +0.002 ns; three ECO rounds (run 30)
+   * - hold buffers
+     - 794
+     - 968
+   * - clock-pin slew at typical, and the worst clock network pin at slow
+     - 92.6 ps against 150 ps; 0.191 ns against 0.22 ns
+     - 95.4 ps; 0.187 ns
+   * - port registers of ``clk`` from the mean arrival
+     - within 0.233 ns at slow, against 0.5 ns
+     - 0.317 ns
+   * - worst data pin at slow, and data pins over 0.7 ns
+     - 0.867 ns; 184
+     - 0.889 ns; 200
+   * - placed cells, without fill
+     - 33,133, of them 336 spare cells and 112 of their tie cells (32,685 without them)
+     - 33,726 (33,278)
+   * - cell area and utilization of the core
+     - 642,962 um2, 58.37%
+     - 703,432 um2, 61.77%
+   * - global route
+     - 26.99% of capacity, no overflow
+     - 28.12%
+   * - DRC, LVS, antennas, router markers
+     - none (the main deck and the extra rules)
+     - none
+   * - static IR drop
+     - 0.092% (VSS) and 0.098% (VDD) against 3%
+     - 0.102% (VSS) and 0.111% (VDD)
+   * - mutants caught, drawn and in control logic
+     - 28 of 30 and 18 of 20 by the main bench; 29 and 20 with the clock gate checks (a new draw, survivor 26)
+     - 28 of 30 and 18 of 20; 29 and 20 (survivor 25)
+   * - scan capture
+     - 896 patterns; 5,665 of 5,666 flops captured 0 and 1, one listed constant
+     - the same
+   * - port timing of the models
+     - within 3.1 ps at slow and 2.8 ps at fast
+     - within 5.3 and 6.6 ps
+
+Every target of release 1.3 is met: 42.11 mW against at most 51.0 mW, a clock network 53.8% below release 1.2's
+against at least 25%, 0.367 ns of skew against at most 0.50 ns, 2.150 ns of insertion against at most 2.7 ns, and
+setup and hold WNS of at least +0.05 ns at slow and fast in both modes.
+
+Listed misses
+~~~~~~~~~~~~~
+
+None. ``signoff/pending`` has no entry, no bench run or extra-bench check stopped passing, so there is no
+``tb/pending``, and no own check failed.
+
+Known limits
+~~~~~~~~~~~~
+
+These are the limits and weaknesses of release 1.3 that the project knows of. None of them fails a check.
+
+* The signal pins moved along their edges against release 1.2 (see *Views* above). The flow fixes only ``clk`` and
+  ``rst_n`` and lets the pin placer choose the rest within their bands, so any change of placement moves them. Fixing
+  every pin at release 1.2's position needs a pin list in the floorplan step, and a full build and release run of
+  its own.
+
+* The ``clk`` tree holds 836 ``sg13g2_buf_1`` and 321 ``sg13g2_buf_2``, the balancing's delay buffers and the leaf
+  drivers that it sized down, and is one level deeper than release 1.2's. Balancing by leaf placement, which would
+  need fewer of them, was not tried.
+* The tree's wiring rules were not revisited. The trunk keeps double width and spacing on Metal4 and Metal5 and the
+  rest of the tree routes at the default rule, and no capacitance comparison of other rules was made. The leaves keep
+  the builder's clusters of at most 8 sinks, and their average fill was not raised.
+* The ECO round used two of its three rounds: round 1 left three pins over a slew limit. It did not need the
+  repeaters.
+* The ECO's clock round still moves buffers without balancing the tree again. It moved none in run 32.
+* Gates that are open nearly all of the workload (the horizontal lanes, the input stage and the vertical fill rows,
+  98.6%) save nothing on it, and the three deferred bank gates never open. The writer's ``lower_start_q``,
+  ``chroma_triple_q`` and ``luma_triple_q`` (49 flops, 0.29 mW) hold their values on the free clock.
+* The data path was not down-sized for power. Combinational cells take 8.92 mW.
+* Sign-off's activity comes from a run without cell delays, so glitch power is left out of every figure.
+* The clock gate checks of the extra bench have no rule for the configuration copy's gate, and the bench is locked
+  for this release. The seed runs of the survivors in *Bukoba-DRW verification* were made on the RTL before the
+  gate.
+* ``make clock-check`` reports the leaves at 1.149 ns against their planning budget of 1.0 ns. The budget is not a
+  limit, and insertion and skew are within theirs.
+* The limits of release 1.2 on the OpenSTA clock limit, the clock repair on placement parasitics, the spare
+  procedure, the scan capture test and those of release 1.0 stand as listed below.
+
 Release 1.2
 -----------
 

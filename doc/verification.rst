@@ -631,7 +631,8 @@ These are the figures of ``make scan-sim`` on ``3_place.odb`` of the release 1.0
 7,168 SRAM capture edges (2,527 enabled, 1,262 of them writes) agree with the reference. The run took 127 s, of which
 79 s were the Verilator build of both netlists and about 40 s the patterns. Seeds 2 and 3 give the same coverage.
 Run 25, the release run of 1.1, gave the same figures on its final netlist, with the 56 spare scan flops counted on
-no chain.
+no chain. Run 32 gave the same chain and capture figures on the netlist of its ECO database, where 2,431 of the SRAM
+capture edges were enabled and 1,222 of them were writes.
 
 .. list-table::
    :header-rows: 1
@@ -784,12 +785,13 @@ the write port. The check also fails when ``clk`` reaches a pin that is neither 
 clock pin is not on the tree. Antenna diodes on clock nets are counted and printed, and count neither as foreign pins
 nor towards the fanout.
 
-In run 31, the release run of 1.2, on the ECO database with the views' slow SPEF, every item passed. ``clk`` reached
-5,194 flops and 8 SRAM clock pins through 2,005 buffers, with no foreign pin and a widest clock net of 8 pins. The
-worst of the 7,989 clock network pins was 0.187 ns. The 114 input port registers lay from -0.342 to +0.142 ns of the
-mean arrival, and the 65 output port registers from -0.163 to +0.139 ns. In run 25, the release run of 1.1, on the
-nominal SPEF, the worst clock network pin was 0.171 ns. The
-insertion and skew are given in *Integrating Bukoba-DRW*, section *Views*.
+In run 32, whose views release 1.3 carries, every item passed on the ECO database with the views' slow SPEF. ``clk``
+reached 5,194 flops and 8 SRAM clock pins through 2,490 buffers and 160 clock gates (the RTL's 109 and their clones,
+two of them the configuration copy's), with no foreign pin and a widest clock net of 8 pins. The worst of the 8,431
+clock network pins was 0.191 ns. The 114 input port registers lay from -0.102 to +0.063 ns of the mean arrival, and
+the 65 output port registers from -0.075 to +0.064 ns. In run 31, the release run of 1.2, the worst clock network pin
+was 0.187 ns, and in run 25, the release run of 1.1, on the nominal SPEF, 0.171 ns. The insertion and skew are given
+in *Integrating Bukoba-DRW*, section *Views*.
 
 Abstract check
 ~~~~~~~~~~~~~~
@@ -811,7 +813,7 @@ drawing layers from the platform's stream map (``sg13g2.map``) and the ports fro
 It takes about 2 s. In run 20 it passed on the views, with 88 pins on the west edge, 66 on the east edge and 109 on
 the north edge, and with 66 TopMetal1 shapes each for ``VDD`` and ``VSS``. ``lef-check-case`` passed, since the check
 refused the bad abstract on four items (the moved pin on its edge and in the layout, and the TopMetal2 obstruction
-twice).
+twice). On run 32's views the check passed with the same pin and shape counts.
 
 Port timing of the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -839,10 +841,10 @@ arrivals to 0.1 ps.
 Every session writes a report that starts with its side and corner and ends with ``end``. A report that is missing,
 cut short or has a line that does not parse fails the test. Both corners take about 3.5 minutes.
 
-Results on run 20's ECO database, from the ``port-timing`` run of ``make signoff`` on the views that it wrote. The test
-compared 520 arcs at each corner and passed. The widest difference was 3.6 ps at slow and 3.1 ps at fast, both at
-``scan_out[6]`` (clock to output). The hand-off constraints gave the port slacks of the block's own within 0.1 ps in
-both modes at both corners.
+Results on run 32's ECO database, from ``make port-timing`` on the views that it wrote. The test compared 520 arcs at
+each corner and passed. The widest difference was 3.1 ps at slow, at ``scan_out[6]``, and 2.8 ps at fast, at
+``scan_out[10]`` and ``scan_out[7]`` (clock to output). The hand-off constraints gave the port slacks of the block's
+own within 0.2 ps at slow and 0.1 ps at fast, in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -854,45 +856,45 @@ both modes at both corners.
      - fast, flat
      - fast, model
    * - ``clk`` clock tree, earliest
-     - 1.5022
-     - 1.5022
-     - 0.6820
-     - 0.6820
+     - 1.6227
+     - 1.6227
+     - 0.7234
+     - 0.7234
    * - ``clk`` clock tree, latest
-     - 1.9064
-     - 1.9064
-     - 0.8850
-     - 0.8850
+     - 1.9692
+     - 1.9692
+     - 0.8653
+     - 0.8653
    * - ``in_valid`` setup
-     - 1.5938
-     - 1.5938
-     - 0.4101
-     - 0.4101
+     - 1.6112
+     - 1.6113
+     - 0.4797
+     - 0.4797
    * - ``in_valid`` hold
-     - 0.8626
-     - 0.8625
-     - 0.4762
-     - 0.4762
+     - 0.8463
+     - 0.8462
+     - 0.4421
+     - 0.4421
    * - ``wr_valid`` latest arrival
-     - 2.6098
-     - 2.6098
-     - 1.0898
-     - 1.0896
+     - 2.4322
+     - 2.4318
+     - 1.0483
+     - 1.0480
    * - ``wr_valid`` earliest arrival
-     - 2.5536
-     - 2.5536
-     - 1.0712
-     - 1.0710
+     - 2.4130
+     - 2.4129
+     - 1.0405
+     - 1.0402
    * - ``in_ready`` latest arrival
-     - 3.2039
-     - 3.2036
-     - 1.3475
-     - 1.3471
+     - 2.8720
+     - 2.8713
+     - 1.1991
+     - 1.1978
    * - ``in_ready`` earliest arrival
-     - 2.5683
-     - 2.5682
-     - 1.0812
-     - 1.0809
+     - 2.7190
+     - 2.7183
+     - 1.1422
+     - 1.1407
 
 The first models, written from the routed database of run 14 with ``make run-views`` and compared with
 ``make port-timing``, failed the test at both corners. Every arc agreed within 3.8 ps except at the three ports below
@@ -929,7 +931,7 @@ clock-to-output, and ``in_ready`` is the AND of two registers, so its earliest a
 ``flow/model_arcs.py`` now adds early arcs taken from the flat block. The long input nets failed because the model
 was written with an ideal edge at the pin, which gave each net its whole Elmore delay and slew degradation. The model
 is now written with the specified driver on each data input, and the driver's delay into the lumped pin is taken back
-out of the checks. The test has passed at both corners since run 18's ECO database, and the figures of run 20 are
+out of the checks. The test has passed at both corners since run 18's ECO database, and the figures of run 32 are
 given above. The correction holds for ``sg13g2_buf_4`` as the driver, the one that the specification gives.
 
 Spare cells

@@ -8,65 +8,76 @@ direction and about 33,000 placed cells.
 
 ![drw after routing: SRAMs, cells and Metal4 to TopMetal1, fill hidden](runs/drw_route.png)
 
-**Release 1.2 is commit `f5dab54`.** Its release run, run 31, is a plain `make signoff` on a clean checkout of that
+**Release 1.3 is commit `6a12e10`.** Its release run, run 33, is a plain `make signoff` on a clean checkout of that
 commit. It rebuilt the block from RTL to GDS with the ECO round and the views, which came out equal byte for byte to
 the committed ones, ended `SIGNOFF PASS` with the figures compared against `runs/signoff.csv`, and passed the
-project's own scripts. The whole `signoff run signoff/drw.toml --release` on the same build passed too. Release 1.2
-keeps the RTL, the outline, the pins and the constraints of release 1.1. Its flow builds the scan enable's and the
-resets' fanout trees without `sg13g2_buf_1`, puts repeaters on long nets of failing paths in the ECO round, and
-repairs the clock network there on the routed wires; the clock check now reads the slow corner's SPEF. The release
-note, *Bukoba-DRW release notes*, lists the views, the figures and the known limits of each release.
+project's own scripts. The whole `signoff run signoff/drw.toml --release` on the same build passed too. Release 1.3
+keeps the outline, the pin names and edges, the function, the clocks and the constraints of release 1.2 and lowers
+the power on the bench workload from 56.10 to 42.11 mW at typical. Its signal pins stand at new positions along
+their edges, so an SoC takes its new abstract. The clock step sizes the tree builder's buffers for power and
+balances the leaves by their drivers' size first, and the core's configuration copy is clocked through its own RTL
+gate. The release note, *Bukoba-DRW release notes*, lists the views, the figures and the known limits of each
+release.
 
 | release | commit | release run | what changed |
 |---|---|---|---|
+| 1.3 | `6a12e10` | run 33 | clock tree sized for power and balanced by driver size, configuration copy behind a clock gate, power table |
 | 1.2 | `f5dab54` | run 31 | no `sg13g2_buf_1` in the scan enable and reset trees, ECO repeaters and clock round, clock check on the slow SPEF |
 | 1.1 | `a4dc851` | run 25 | transition limits of 1.0 ns (data) and 0.22 ns (clock network), spare cells, clock slew repair, mutant and scan capture checks |
 | 1.0 | `bcfb516` | run 22 | first signed-off release |
 
-| figure | release 1.2 (run 31) | release 1.1 (run 25) | release 1.0 (run 22) |
+| figure | release 1.3 (run 33) | release 1.2 (run 31) | release 1.1 (run 25) |
 |---|---|---|---|
-| placed cells, without fill | 33,726; 33,278 without the 336 spares and their 112 tie cells | 33,763; 33,315 without them | 33,093 (no spares) |
-| cell area, utilization | 703,432 um2, 61.77% | 696,898 um2, 61.40% | 685,555 um2, 60.76% |
-| power at typical | 56.10 mW | 56.17 mW | 55.04 mW |
-| setup WNS at slow | +0.104 ns | +0.111 ns | +0.082 ns |
-| hold WNS at fast | +0.070 ns | +0.043 ns | +0.066 ns |
-| worst slew at slow, data and clock network | 0.889 ns and 0.187 ns | 0.980 ns and 0.177 ns | 2.441 ns and 0.228 ns |
+| power at typical on the bench workload | 42.11 mW | 56.10 mW | 56.17 mW |
+| clock network, sequential, combinational, SRAM | 9.48, 19.72, 8.92, 4.00 mW | 20.52, 22.40, 9.19, 4.00 mW | not split |
+| `clk` clock buffers and gates | 2,490 buffers (42 `sg13g2_buf_16`, 523 `sg13g2_buf_8`, 768 `sg13g2_buf_4`, 321 `sg13g2_buf_2`, 836 `sg13g2_buf_1`), 160 gates | 2,005 (1,664 `sg13g2_buf_16`, 291 dummy loads), 150 gates | not counted |
+| `clk` skew and insertion at slow | 0.367 ns and 2.150 ns | 0.590 ns and 2.116 ns | 0.569 ns and 2.105 ns |
+| placed cells, without fill | 33,133; 32,685 without the 336 spares and their 112 tie cells | 33,726; 33,278 | 33,763; 33,315 |
+| cell area, utilization | 642,962 um2, 58.37% | 703,432 um2, 61.77% | 696,898 um2, 61.40% |
+| setup WNS at slow | +0.187 ns | +0.104 ns | +0.111 ns |
+| hold WNS at fast | +0.071 ns | +0.070 ns | +0.043 ns |
+| worst slew at slow, data and clock network | 0.867 ns and 0.191 ns | 0.889 ns and 0.187 ns | 0.980 ns and 0.177 ns |
 
 ## Targets and results
 
-The RTL is frozen at commit `33457c1`, with one change since: the writer forms each address from a row base per
+The RTL is frozen at commit `33457c1`, with two changes since. The writer forms each address from a row base per
 slot that advances by one macroblock row, instead of multiplying the line by the pitch for every request (commit
 `4e73b0f`). The reason was run 14's setup miss of 1.974 ns on the writer's address stages, whose 188 registers
 spread over 1 mm and whose product nets went round the north banks. The write requests at the port are unchanged.
-The specification's section *RTL freeze* gives the details.
+The core's configuration copy is clocked through its own clock gate (commit `2e45f32`), because release 1.2's power
+table gave its 420 free-running flops 2.51 mW while they change once a picture. The specification's section *RTL
+freeze* gives the details.
 
-| target | specification | release 1.2 (run 31) | release 1.1 (run 25) |
+| target | specification | release 1.3 (run 33) | release 1.2 (run 31) |
 |---|---|---|---|
-| core clock at slow (1.08 V, 125 C) with 5% OCV | 7.2727 ns, 220 ps setup uncertainty | setup WNS +0.104 ns at slow, +2.053 ns at typical, +2.744 ns at fast | +0.111, +1.923, +2.750 ns |
-| hold at slow, typical and fast | 50 ps uncertainty | hold WNS +0.070 ns at fast, +0.115 ns at typical, +0.181 ns at slow, in both modes | +0.043, +0.109, +0.118 ns |
-| APB clock and shift mode | 20 ns and 40 ns, 400 ps uncertainty | met; shift-mode setup +0.745 ns at slow | met; +0.864 ns |
+| power of release 1.3 | at most 51.0 mW at typical on the bench workload, and the clock network at least 25% below release 1.2's | 42.11 mW; clock network 9.48 mW, 53.8% below (`make power-table`, from sign-off's own figures) | 56.10 mW; 20.52 mW |
+| clock skew of release 1.3 | `clk` skew at most 0.50 ns and insertion at most 2.7 ns at slow, views' slow SPEF | 0.367 ns and 2.150 ns (`make clock-check`) | 0.590 ns and 2.116 ns |
+| core clock at slow (1.08 V, 125 C) with 5% OCV | 7.2727 ns, 220 ps setup uncertainty; for release 1.3, WNS at least +0.05 ns in both modes | setup WNS +0.187 ns at slow, +1.912 ns at typical, +2.766 ns at fast | +0.104, +2.053, +2.744 ns |
+| hold at slow, typical and fast | 50 ps uncertainty; for release 1.3, WNS at least +0.05 ns in both modes | hold WNS +0.071 ns at fast, +0.122 ns at typical, +0.162 ns at slow, in both modes | +0.070, +0.115, +0.181 ns |
+| ECO round | record the routed database before it, aim at one round | before: setup +0.203 ns (TNS 0) at slow, hold -0.006 ns (TNS -0.006 ns) at fast; two rounds | three rounds (run 30) |
+| APB clock and shift mode | 20 ns and 40 ns, 400 ps uncertainty | met; shift-mode setup +1.036 ns at slow | met; +0.745 ns |
 | throughput | `block_cycles * lanes` at most 32 | 8.000 x 4 = 32.0 over a whole macroblock row; 16.0 x 2 = 32.0 at `LANES = 2` (`make bench-lanes2`, CI) | the same |
-| outline | die area at most 1,827,430 um2, fixed at RTL freeze | 1655.64 x 1103.76 um die (1,827,429 um2); 61.77% utilization after routing | the same die; 61.40% |
-| transitions at slow | 1.0 ns on data pins, 0.22 ns on the clock network (the constraints) | worst data pin 0.889 ns, 200 pins over 0.7 ns (`make slew-report`); worst clock network pin 0.187 ns with the slow SPEF (`make clock-check`); no `sg13g2_buf_1` in the scan enable or reset trees | 0.980 ns, 628 over 0.7 ns; 0.177 ns (run 24); 903 `sg13g2_buf_1` in the scan enable tree |
+| outline | die area at most 1,827,430 um2, fixed at RTL freeze | 1655.64 x 1103.76 um die (1,827,429 um2); 58.37% utilization after routing | the same die; 61.77% |
+| transitions at slow | 1.0 ns on data pins, 0.22 ns on the clock network (the constraints) | worst data pin 0.867 ns, 184 pins over 0.7 ns (`make slew-report`); worst clock network pin 0.191 ns with the slow SPEF (`make clock-check`); no `sg13g2_buf_1` in the scan enable tree | 0.889 ns, 200 over 0.7 ns; 0.187 ns |
 | scan | balanced chains over both domains | 11 chains of 472 or 473 flops on `clk`, 1 of 472 on `apb_pclk`; shift and 896 captures pass on the final netlist, and every flop but one listed constant captures both 0 and 1 (`make scan-sim`) | the same |
 | pins | input west, write port east, APB and scan north, `clk` at the south-west corner | held (`make lef-check`, `make floorplan-check` in CI) | the same |
 | layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | held (sign-off's routing check, `make lef-check`) | the same |
-| clock insertion at slow | at most 2.7 ns from the corner pin, skew at most 0.6 ns | 2.116 ns and 0.590 ns with the slow SPEF of the views; trunk 0.755 ns, taps 0.468 ns, leaves 0.936 ns, each within its budget of 0.8, 0.5 and 1.0 ns (`make clock-check`) | 2.105 and 0.569 ns with the same SPEF (run 24); 2.049 and 0.549 ns on the nominal SPEF |
-| clock pins and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | worst clock pin 95.4 ps; `clk` port registers within 0.317 ns of the mean | 102.3 ps; 0.310 ns |
-| routing | no overflow, no violation | no global-route overflow (28.12% of capacity); no router marker | 27.21% |
+| clock insertion at slow | at most 2.7 ns from the corner pin, skew at most 0.6 ns | 2.150 ns and 0.367 ns with the slow SPEF of the views; trunk 0.757 ns and taps 0.457 ns within their budgets of 0.8 and 0.5 ns, leaves 1.149 ns over their planning budget of 1.0 ns (`make clock-check`) | 2.116 and 0.590 ns; trunk 0.755, taps 0.468, leaves 0.936 ns |
+| clock pins and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | worst clock pin 92.6 ps; `clk` port registers within 0.233 ns of the mean | 95.4 ps; 0.317 ns |
+| routing | no overflow, no violation | no global-route overflow (26.99% of capacity); no router marker | 28.12% |
 | capacitance, fanout | the kit's and the constraints' limits | no pin over | the same |
-| DRC and LVS | the kit's decks, no waiver | DRC clean (862 KLayout rules and the extra rules), LVS clean | DRC clean (862 KLayout rules), LVS clean |
+| DRC and LVS | the kit's decks, no waiver | DRC clean (862 KLayout rules and the extra rules), LVS clean | the same |
 | antennas | the kit's rules | none | none |
-| static IR drop | at most 3% per rail | 0.102% (VSS), 0.111% (VDD) | 0.106% (VSS), 0.096% (VDD) |
-| power | on the bench workload | 56.10 mW at the typical corner, 7.2727 ns | 56.17 mW |
-| planned size | about 32,000 placed cells | 33,278 cells without the spares, 33,726 with the 336 spare cells and their 112 tie cells (without fill); 703,432 um2 of cell area | 33,315 and 33,763 cells, 696,898 um2 |
-| mutants | 26 of 30 drawn, 14 of 20 in control logic | 28 and 18 by the main bench, which binds at a release; 29 and 20 with the clock gate checks (survivor 25); RTL unchanged | the same |
-| hand-off views | committed views equal a fresh build | `rebuilt` passes on the abstract, both timing models and the four constraint files; port timing of the models within 6.6 ps of the flat block (`make port-timing`) | within 3.9 ps |
+| static IR drop | at most 3% per rail | 0.092% (VSS), 0.098% (VDD) | 0.102% (VSS), 0.111% (VDD) |
+| planned size | about 32,000 placed cells | 32,685 cells without the spares, 33,133 with the 336 spare cells and their 112 tie cells (without fill); 642,962 um2 of cell area | 33,278 and 33,726 cells, 703,432 um2 |
+| mutants | 26 of 30 drawn, 14 of 20 in control logic | 28 and 18 by the main bench, which binds at a release; 29 and 20 with the clock gate checks (survivor 26 of the gated RTL's draw) | 28 and 18; 29 and 20 (survivor 25 of the earlier draw) |
+| hand-off views | committed views equal a fresh build | `rebuilt` passes on the abstract, both timing models and the four constraint files; port timing of the models within 3.1 ps of the flat block (`make port-timing`) | within 6.6 ps |
 
-Closed: every target above and each finding of *Design review*. Open: nothing in `signoff/pending`, and no listed
-miss. The known limits, among them the weaknesses found by reasoning and the test gaps, are listed in the release
-note and in *Bukoba-DRW verification*. The run records are in `runs/`, one for each run that decided something, and
-`runs/runs.csv` lists them.
+Closed: every target above, the power, clock network and skew targets of release 1.3, and each finding of *Design
+review*. Open: nothing in `signoff/pending`, and no listed miss. The known limits, among them the moved signal pins,
+the balancing's 1,157 small delay and sized-down buffers in the clock tree and the second ECO round, are listed in
+the release note and in *Bukoba-DRW verification*. The run records are in `runs/`, one for each run that decided
+something, and `runs/runs.csv` lists them.
 
 Note that sign-off's electrical check does not see the clock network's 0.22 ns limit. OpenSTA applies a clock's
 `-clock_path` limit only while the clock is ideal, so with the tree propagated every pin is held to the 1.0 ns data
@@ -94,8 +105,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 `views/` holds the small views: the abstract `drw.lef`, the timing models `drw_slow.lib` and `drw_fast.lib`, and the
 stand-alone constraints `drw_func_slow.sdc`, `drw_func_fast.sdc`, `drw_shift_slow.sdc` and `drw_shift_fast.sdc`. They
-were written from run 30's ECO database (`build/flow/results/ihp-sg13g2/drw/eco/6_final.odb`), and run 31, the release
-run of 1.2, rebuilt them equal. Sign-off compares each of them with the copy that
+were written from run 32's ECO database (`build/flow/results/ihp-sg13g2/drw/eco/6_final.odb`), and run 33, the release
+run of 1.3, rebuilt them equal. Sign-off compares each of them with the copy that
 `make signoff` writes under `build/views/` (`[[rebuilt]]` in `signoff/drw.toml`), so you commit them again whenever
 the final database changes.
 
@@ -113,5 +124,5 @@ Bukoba-DRW* describes each view.
 - `doc/design_review.rst`: the review of the plan and what covers each finding.
 - `doc/verification.rst`: the bench's runs, the own scripts and the surviving mutants.
 - `doc/integration.rst`: what the SoC needs to place the block.
-- `doc/release.rst`: releases 1.2, 1.1 and 1.0, with their views, figures and known limits.
+- `doc/release.rst`: releases 1.3, 1.2, 1.1 and 1.0, with their views, figures and known limits.
 - `runs/`: one record for each run that decided something, and `runs/runs.csv`.
