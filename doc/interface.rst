@@ -228,6 +228,13 @@ only for reads and at the APB reset.
      - 0
      - hands the registers to the core for the next picture. Writing 0 has no effect. Cleared by a completed
        configuration transfer and by the APB reset.
+   * -
+     -
+     - 1
+     - ``CLEAR_REFUSED``
+     - W, reads 0
+     - 0
+     - new in release 1.4. Writing 1 clears ``STATUS.REFUSED``, and writing 0 has no effect.
    * - 0x004
      - ``STATUS``
      - 0
@@ -242,6 +249,14 @@ only for reads and at the APB reset.
      - RO
      - 0
      - the value of ``CTRL.COMMIT``
+   * -
+     -
+     - 2
+     - ``REFUSED``
+     - RO
+     - 0
+     - new in release 1.4. 1 once an access has completed with ``apb_pslverr`` high, until it is cleared, see
+       `Refused accesses (release 1.4)`_
    * -
      -
      - 15:8
@@ -339,11 +354,41 @@ Access rules
 ~~~~~~~~~~~~
 
 * A write to ``PIC_SIZE``, a base, a pitch or a coefficient register completes with ``apb_pslverr`` high and changes
-  nothing if ``COMMIT`` is 1 in the cycle in which the write completes.
+  no register other than ``REFUSED`` if ``COMMIT`` is 1 in the cycle in which the write completes.
 * A write to ``STATUS``, and any access to an offset that the table does not list (0x020 to 0x03C and 0x070 upwards
-  included), completes with ``apb_pslverr`` high and changes nothing. A refused read returns 0.
+  included), completes with ``apb_pslverr`` high and changes no register other than ``REFUSED``. A refused read
+  returns 0.
 * A write to ``CTRL`` always succeeds. ``COMMIT`` can be cleared only by a configuration transfer or the APB reset.
-* Reads have no side effects. A read returns the values that hold in the cycle in which it completes.
+* A read that is not refused has no side effects. A read returns the values that hold in the cycle in which it
+  completes.
+
+Refused accesses (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SoC's APB bridge does not return ``apb_pslverr`` to the processor, so the block records refused accesses in
+``STATUS.REFUSED``. To check a sequence of accesses, write ``CTRL`` = 0x2 before it and read ``STATUS`` after it.
+Edges are counted as in `Resets`_.
+
+* ``REFUSED`` is set at the rising edge of ``apb_pclk`` at which an access completes with ``apb_pslverr`` high, and
+  it holds until it is cleared.
+* A write to ``CTRL`` that completes with bit 1 = 1 clears ``REFUSED`` at the edge at which it completes. A write to
+  ``CTRL`` is never refused, so a clear and a set never meet at one edge. Writing 0 to bit 1 has no effect, and bit 1
+  reads as 0. Bit 0 (``COMMIT``) acts as before in the same write.
+* A read returns ``REFUSED`` as it holds in the cycle in which the read completes. A read of ``STATUS`` right after a
+  refused access completes two edges after it at the earliest, after its setup cycle, and returns 1. A read right
+  after a clear returns 0.
+* While a configuration transfer holds the registers, a clear waits with ``apb_pready`` low like every other access,
+  and ``REFUSED`` keeps its value until the write completes.
+* The APB reset clears ``REFUSED`` together with ``apb_prdata`` after the third edge after ``apb_presetn`` falls, and
+  it does not wait for a transfer. An access that completes refused at the first or second edge of the reset is
+  therefore forgotten. The first access after the reset completes at the fifth edge after ``apb_presetn`` rises at
+  the earliest, and it sets ``REFUSED`` if it is refused. So does a refused access that waited through the reset.
+* A core reset alone leaves ``REFUSED`` as it is.
+
+``apb_pslverr`` is high only together with ``apb_pready``, so an access that waits is never counted before it
+completes, and a write that is refused when it starts but completes after a transfer has cleared ``COMMIT`` leaves
+``REFUSED`` alone. Every write to ``CTRL`` with bit 1 = 1 clears the flag, so commit with ``CTRL`` = 0x1 inside a
+sequence that you check, and never clear the flag by writing ``STATUS``, which is itself refused and sets it.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -387,8 +432,9 @@ its clock to take effect. With ``test_mode`` = 1 both pins act on the registers 
    * - state
      - From the third edge the picture in progress is abandoned. Beats taken but not yet written out are lost, and
        the core's copy of the configuration is cleared. Nothing of the abandoned picture affects a later one.
-     - Every register clears at the fourth edge, ``COMMIT`` and ``LOADS`` included. If a transfer holds the registers,
-       it completes first with the values that software committed, and the registers clear after it.
+     - Every register except ``REFUSED`` clears at the fourth edge, ``COMMIT`` and ``LOADS`` included. If a transfer
+       holds the registers, it completes first with the values that software committed, and the registers clear after
+       it. ``REFUSED`` clears after the third edge together with ``apb_prdata`` and does not wait for a transfer.
    * - the other domain
      - The APB registers keep their values, and accesses complete as usual. ``CORE_READY`` reads 0 in every read that
        completes at least four ``clk`` cycles plus four ``apb_pclk`` cycles after ``rst_n`` falls, while it stays
