@@ -23,7 +23,7 @@ flow_gate = echo "gate: $(1)" && $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_GATE) RUN_LO
   GATE_LOG=$(FLOW_LOGS)/gate_$(1) && grep -q '^gate: $(1) passed' $(FLOW_LOGS)/gate_$(1).log
 
 .PHONY: synth floorplan gplace place cts early floorplan-check floorplan-check-case gate-case ci flow-report flow-image unit-image
-.PHONY: run-floorplan grt route final eco run-eco views run-views signoff route-image
+.PHONY: run-floorplan grt route final eco run-eco revision run-revision revision-paths eco-synth views run-views signoff route-image
 
 # Stages: each builds only when the content of its inputs changed, and its gate always runs
 synth:
@@ -90,6 +90,34 @@ run-eco:
 	grep -q "^eco: done" $(ECO_LOGS)/5_2_route.log
 	$(FLOW_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# Release 1.4 revision, a metal-only change on release 1.3's final database
+# eco/refused.tcl reconnects spare cells and routes the nets that it changes, and the platform's
+# final steps then write the netlist, the parasitics and the GDS of the new variant.
+REVISION_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/drw/revision
+REVISION_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/drw/revision
+revision: eco
+	@$(FLOW_STAGE) revision --after eco --inputs $(DRW_ROOT)/eco/refused.tcl $(DRW_ROOT)/eco/refused_hold.py \
+	  $(DRW_ROOT)/eco/refused_route.tcl $(DRW_ROOT)/eco/refused_route.py $(DRW_ROOT)/eco/refused_def.py \
+	  $(DRW_ROOT)/eco/refused_write_def.tcl \
+	  $(DRW_ROOT)/eco/spares_used.txt \
+	  $(DRW_ROOT)/flow/names.tcl --settings $(FLOW_SETTINGS):setup,routing,finishing \
+	  --outputs $(REVISION_RESULTS)/6_final.odb $(REVISION_RESULTS)/6_final.gds \
+	  -- $(MAKE) --no-print-directory -f $(DRW_ROOT)/flow/flow.mk run-revision DRW_RTL=$(DRW_RTL) FLOW_WORK=$(FLOW_WORK)
+
+run-revision:
+	rm -rf $(REVISION_RESULTS) $(REVISION_LOGS)
+	mkdir -p $(REVISION_RESULTS) $(REVISION_LOGS)
+	cp $(ECO_RESULTS)/5_route.sdc $(REVISION_RESULTS)/
+	$(FLOW_ORFS) FLOW_VARIANT=revision run RUN_SCRIPT=$(DRW_ROOT)/eco/refused.tcl RUN_LOG_NAME_STEM=revision \
+	  REVISION_START=$(ECO_RESULTS)/6_final.odb REVISION_SPARES=$(DRW_ROOT)/eco/spares_used.txt > /dev/null
+	@grep '^revision: ' $(REVISION_LOGS)/revision.log
+	@grep -q '^revision: edits done' $(REVISION_LOGS)/revision.log || { echo "revision: FAIL, see $(REVISION_LOGS)/revision.log"; exit 1; }
+	RESULTS_DIR=$(REVISION_RESULTS) REVISION_LEFS="$(FLOW_LEFS)" NUM_CORES=8 openroad -python -no_init -no_splash -exit \
+	  $(DRW_ROOT)/eco/refused_route.py > $(REVISION_LOGS)/revision_route.log 2>&1 || true
+	@grep '^revision: ' $(REVISION_LOGS)/revision_route.log
+	@grep -q '^revision: done' $(REVISION_LOGS)/revision_route.log || { echo "revision: FAIL, see $(REVISION_LOGS)/revision_route.log"; exit 1; }
+	$(FLOW_ORFS) FLOW_VARIANT=revision do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # Hand-off views from the final database
 # VIEWS names the output folder and VIEWS_SOURCE the results folder of the database.
 VIEWS ?= $(DRW_ROOT)/build/views
@@ -122,16 +150,47 @@ run-views:
 	done
 	@ls -l $(VIEWS)
 
-# Whole sign-off: every stage from a clean build to the GDS, the ECO round, the views, the command and the own scripts
+# Slack of the paths through the revision's changed nets, from the views' parasitics, one corner and mode a session
+PATHS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
+PATHS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
+PATHS_LIBERTY_slow = $(PATHS_CELLS)_slow_1p08V_125C.lib $(PATHS_SRAM)_slow_1p08V_125C.lib
+PATHS_LIBERTY_fast = $(PATHS_CELLS)_fast_1p32V_m40C.lib $(PATHS_SRAM)_fast_1p32V_m55C.lib
+PATHS_LOG = $(DRW_ROOT)/build/revision_paths
+revision-paths:
+	@mkdir -p $(PATHS_LOG)
+	@for corner in slow fast; do for mode in func shift; do \
+	  if [ $$corner = slow ]; then liberty="$(PATHS_LIBERTY_slow)"; else liberty="$(PATHS_LIBERTY_fast)"; fi; \
+	  PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_DB=$(REVISION_RESULTS)/6_final.odb PATHS_SPEF=$(VIEWS)/drw_$$corner.spef \
+	  PATHS_LIBERTY="$$liberty" PATHS_SDC=$(DRW_ROOT)/constraints/drw_$$mode.sdc \
+	  PATHS_NETS=$(REVISION_RESULTS)/revision_nets.txt openroad -no_init -no_splash -exit -threads 4 \
+	  $(DRW_ROOT)/eco/refused_paths.tcl > $(PATHS_LOG)/$${mode}_$$corner.log 2>&1; \
+	  grep '^revision_paths' $(PATHS_LOG)/$${mode}_$$corner.log; \
+	  grep -q '^revision_paths: done' $(PATHS_LOG)/$${mode}_$$corner.log || exit 1; \
+	done; done
+
+# Synthesis of the release 1.4 RTL, which make eco-source writes into build/eco/source
+ECO_SOURCE = $(DRW_ROOT)/build/eco/source
+ECO_FLOW = $(DRW_ROOT)/build/eco/flow
+eco-synth:
+	@test -d $(ECO_SOURCE)/rtl || { echo "eco-synth: FAIL, there is no patched RTL in $(ECO_SOURCE), run make eco-source"; exit 1; }
+	$(MAKE) --no-print-directory -f $(DRW_ROOT)/flow/flow.mk synth DRW_RTL=$(ECO_SOURCE)/rtl FLOW_WORK=$(ECO_FLOW)
+
+# Whole sign-off: every stage from a clean build to the GDS, the ECO round, the release 1.4 revision,
+# both sets of views, the command on both configurations and the own scripts on both databases
 # The routed database and the ECO variant are built side by side from the global route.
 # When the ECO round fails, the routed database before it is judged and handed off, and the failure is listed.
 # Each failure is printed, and the target fails unless all of them stand in signoff/pending.
 # The clock check reads the views' slow SPEF, whose capacitance is scaled to the slow corner as sign-off's is;
 # the flow's own 6_final.spef is nominal and read run 28's worst clock pin 0.022 ns faster.
+# The two sign-off runs go side by side, except with --record, which both write into runs/signoff.csv,
+# and the own scripts run beside them, all but the power table, which reads their results.
 SIGNOFF_FULL = $(DRW_ROOT)/build/signoff-runs/full
+SIGNOFF_REVISION = $(DRW_ROOT)/build/signoff-runs/full_eco
+BASE_VIEWS = $(DRW_ROOT)/build/views_release_1_3
 SIGNOFF_ARGS ?=
+SIGNOFF_SERIAL = $(findstring --record,$(SIGNOFF_ARGS))
 signoff:
-	rm -rf $(FLOW_WORK)
+	rm -rf $(FLOW_WORK) $(DRW_ROOT)/build/eco
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) grt
 	-$(MAKE) --no-print-directory -C $(DRW_ROOT) -j2 -k final eco
 	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "signoff: the routed database was not built"; exit 1; }
@@ -139,23 +198,45 @@ signoff:
 	test -f $(ECO_RESULTS)/6_final.gds || { failed="$$failed eco"; stage=base; \
 	  echo "signoff: the ECO round failed, so the routed database before it is judged"; }; \
 	results=$(FLOW_WORK)/results/ihp-sg13g2/drw/$$stage; \
-	$(MAKE) --no-print-directory -C $(DRW_ROOT) run-views VIEWS_SOURCE=$$results || failed="$$failed views"; \
-	(cd $(DRW_ROOT) && signoff run signoff/drw.toml -D stage=$$stage -j 8 --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS)) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory -C $(DRW_ROOT) run-views VIEWS_SOURCE=$$results VIEWS=$(BASE_VIEWS) || failed="$$failed views"; \
+	$(MAKE) --no-print-directory -C $(DRW_ROOT) eco-source eco-synth revision || failed="$$failed revision"; \
+	$(MAKE) --no-print-directory -C $(DRW_ROOT) run-views VIEWS_SOURCE=$(REVISION_RESULTS) VIEWS=$(VIEWS) \
+	  || failed="$$failed revision-views"; \
+	mkdir -p $(dir $(SIGNOFF_FULL)); \
+	(cd $(DRW_ROOT) && signoff run signoff/drw.toml -D stage=$$stage -j 8 --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS) \
+	  > $(SIGNOFF_FULL).log 2>&1) & base=$$!; \
+	if [ -n "$(SIGNOFF_SERIAL)" ]; then wait $$base || failed="$$failed signoff"; fi; \
+	(cd $(DRW_ROOT) && signoff run signoff/drw_eco.toml -j 8 --out $(SIGNOFF_REVISION) $(SIGNOFF_ARGS) \
+	  > $(SIGNOFF_REVISION).log 2>&1) & revision=$$!; \
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) scan-sim SCAN_DB=$$results/6_final.odb || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory -C $(DRW_ROOT) scan-sim SCAN_DB=$(REVISION_RESULTS)/6_final.odb \
+	  SCAN_REFERENCE=$(ECO_FLOW)/results/ihp-sg13g2/drw/base/1_2_yosys.v || failed="$$failed scan-sim-eco"; \
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) clock-check CLOCK_DB=$$results/6_final.odb \
-	  CLOCK_SPEF=$(VIEWS)/drw_slow.spef || failed="$$failed clock-check"; \
+	  CLOCK_SPEF=$(BASE_VIEWS)/drw_slow.spef || failed="$$failed clock-check"; \
+	$(MAKE) --no-print-directory -C $(DRW_ROOT) clock-check CLOCK_DB=$(REVISION_RESULTS)/6_final.odb \
+	  CLOCK_SPEF=$(VIEWS)/drw_slow.spef || failed="$$failed clock-check-eco"; \
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory -C $(DRW_ROOT) xcheck XCHECK_DESIGN=$(DRW_ROOT)/eco/design.json || failed="$$failed xcheck-eco"; \
 	for check in lef-check lef-check-case port-timing port-timing-case; do \
-	  $(MAKE) --no-print-directory -C $(DRW_ROOT) $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory -C $(DRW_ROOT) $$check CHECKS_VIEWS=$(BASE_VIEWS) || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory -C $(DRW_ROOT) $$check CHECKS_VIEWS=$(VIEWS) || failed="$$failed $$check-eco"; \
 	done; \
 	for check in spare-report spare-report-case; do \
 	  $(MAKE) --no-print-directory -C $(DRW_ROOT) $$check SPARE_DB=$$results/6_final.odb || failed="$$failed $$check"; \
 	done; \
+	for check in spare-report spare-report-used-case; do \
+	  $(MAKE) --no-print-directory -C $(DRW_ROOT) $$check SPARE_DB=$(REVISION_RESULTS)/6_final.odb \
+	    SPARE_USED=$(DRW_ROOT)/eco/spares_used.txt || failed="$$failed $$check-eco"; \
+	done; \
+	if [ -z "$(SIGNOFF_SERIAL)" ]; then wait $$base || failed="$$failed signoff"; fi; \
+	wait $$revision || failed="$$failed signoff-eco"; \
+	grep -h -E '^(PASS|FAIL|N/A|OPEN|SKIP) |^SIGNOFF ' $(SIGNOFF_FULL).log $(SIGNOFF_REVISION).log; \
 	for check in power-table power-table-case; do \
 	  $(MAKE) --no-print-directory -C $(DRW_ROOT) $$check POWER_RUN=$(SIGNOFF_FULL) || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory -C $(DRW_ROOT) $$check POWER_RUN=$(SIGNOFF_REVISION) || failed="$$failed $$check-eco"; \
 	done; \
 	for item in $$failed; do grep -q "^$$item " $(DRW_ROOT)/signoff/pending || { echo "signoff: $$item failed and is not pending"; exit 1; }; done; \
-	echo "signoff: done on the $$stage database, failed:$${failed:- none}"
+	echo "signoff: done on the $$stage database and the revision, failed:$${failed:- none}"
 
 # Layout picture of the routed design for the README, with the fill cells and the lower metals left out
 ROUTE_PICTURE = $(DRW_ROOT)/runs/drw_route.png

@@ -7,7 +7,7 @@ CHECKS_CASES = $(CHECKS_ROOT)/tests/cases
 CHECKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 .PHONY: scan-sim scan-sim-case xcheck xcheck-case clock-check clock-check-case lef-check lef-check-case
-.PHONY: port-timing port-timing-case slew-report spare-report spare-report-case
+.PHONY: port-timing port-timing-case slew-report spare-report spare-report-case spare-report-used-case
 .PHONY: scan-sim scan-sim-case scan-capture-case scan-constants-case scan-spare-case xcheck xcheck-case
 .PHONY: xcheck-reset-case clock-check clock-check-case
 .PHONY: bench-lanes2 bench-lanes2-case
@@ -105,9 +105,10 @@ scan-spare-case:
 
 # Four-state reset check of the RTL: make xcheck [XCHECK_CASE=...]
 XCHECK_CASE ?= $(CHECKS_CASES)/frame_1x1
+XCHECK_DESIGN ?= $(CHECKS_ROOT)/design.json
 
 xcheck:
-	$(CHECKS_ROOT)/scripts/xcheck.sh $(XCHECK_CASE) $(CHECKS_WORK)/xcheck/good
+	XCHECK_DESIGN=$(XCHECK_DESIGN) $(CHECKS_ROOT)/scripts/xcheck.sh $(XCHECK_CASE) $(CHECKS_WORK)/xcheck/good
 
 # The same run with the reset of wr_valid removed must fail
 XCHECK_PATCH = $(CHECKS_CASES)/xcheck_missing_reset.patch
@@ -267,8 +268,11 @@ slew-report:
 # Spare cells by type, place and nearest unit: make spare-report [SPARE_DB=...]
 SPARE_DB ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/drw/eco/6_final.odb
 SPARE_WORK = $(CHECKS_WORK)/spares
-SPARE_REPORT = openroad -python -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/spare_report.py \
+# SPARE_USED lists the spares that a metal-only revision connects
+SPARE_USED ?=
+SPARE_REPORT_BASE = openroad -python -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/spare_report.py \
   --config $(CHECKS_ROOT)/flow/config.mk --units $(SPARE_WORK)/units.txt
+SPARE_REPORT = $(SPARE_REPORT_BASE) $(if $(SPARE_USED),--used $(SPARE_USED))
 SPARE_UNITS = test -f $(SPARE_DB) || { echo "spare-report: FAIL, there is no database $(SPARE_DB)"; exit 1; }; \
   openroad -python -no_init -no_splash -exit $(CHECKS_ROOT)/flow/units.py --odb $(SPARE_DB) --out $(SPARE_WORK)/units.txt --after-clock-step \
   > $(SPARE_WORK)/units.log 2>&1 || { cat $(SPARE_WORK)/units.log; exit 1; }
@@ -292,6 +296,26 @@ spare-report-case:
 	@grep -q '^spare_report: FAIL  cluster 11 holds 0 sg13g2_mux2_1, planned 1$$' $(SPARE_WORK)/bad.log
 	@rm -f $(SPARE_WORK)/bad.odb
 	@echo "spare-report-case: pass, the connected output and the missing cell were both found"
+
+# The revision's database with one used spare left out of the list and a free one listed must fail on both
+SPARE_USED_CASE = $(CHECKS_CASES)/spare_used_bad_list.py
+spare-report-used-case:
+	@mkdir -p $(SPARE_WORK)
+	@test -n "$(SPARE_USED)" || { echo "spare-report-used-case: FAIL, give SPARE_USED"; exit 1; }
+	@$(SPARE_UNITS)
+	@echo "spare-report-used-case: expecting the report to refuse the list from $(SPARE_USED_CASE)"
+	@python3 $(SPARE_USED_CASE) $(SPARE_USED) $(SPARE_WORK)/used_bad.txt > $(SPARE_WORK)/used_case.log
+	@cat $(SPARE_WORK)/used_case.log
+	@if $(SPARE_REPORT_BASE) --used $(SPARE_WORK)/used_bad.txt --odb $(SPARE_DB) \
+	  --out $(SPARE_WORK)/used_bad_spares.txt > $(SPARE_WORK)/used_bad.log 2>&1; then \
+	  echo "spare-report-used-case: FAIL, the bad list passed"; exit 1; fi
+	@grep 'FAIL' $(SPARE_WORK)/used_bad.log
+	@left=$$(sed -n 's/^spare_used_bad_list: left out //p' $(SPARE_WORK)/used_case.log); \
+	  added=$$(sed -n 's/^spare_used_bad_list: added //p' $(SPARE_WORK)/used_case.log); \
+	  grep -q "^spare_report: FAIL  $$left/[A-Z]* is connected to net " $(SPARE_WORK)/used_bad.log && \
+	  grep -q "^spare_report: FAIL  $$added/Y of a used spare is open$$" $(SPARE_WORK)/used_bad.log || \
+	  { echo "spare-report-used-case: FAIL, the left-out and the added spare were not both named"; exit 1; }
+	@echo "spare-report-used-case: pass, the used spare left out and the free spare listed were both found"
 
 # Power by group, unit and clock from a sign-off run: make power-table [POWER_RUN=...]
 POWER_RUN ?= $(CHECKS_ROOT)/build/signoff-runs/full

@@ -17,6 +17,7 @@ parser.add_argument("--odb", required=True)
 parser.add_argument("--config", required=True)
 parser.add_argument("--units", required=True, help="cell table of flow/units.py")
 parser.add_argument("--out", required=True)
+parser.add_argument("--used", help="list of the spares that a metal-only revision connects")
 args = parser.parse_args()
 
 failures = []
@@ -81,7 +82,21 @@ def driver_of(net):
     return drivers[0].getInst() if len(drivers) == 1 and not net.getBTerms() else None
 
 
+# Read the spares that a revision uses
+used = set()
+if args.used:
+    if not os.path.isfile(args.used):
+        sys.exit(f"spare_report: FAIL, there is no list of used spares {args.used}")
+    with open(args.used) as handle:
+        used = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+    print(f"spare_report: {len(used)} spares listed as used in {args.used}")
+    for name in sorted(used):
+        if block.findInst(name) is None:
+            fail(f"{name} is listed as used but is not in the database")
+
 # Check every spare cell and its ties
+# A used spare has its output and its inputs on the revision's nets, except a flop's SCE and SCD,
+# which stay tied so that the flop is on no chain.
 found = defaultdict(Counter)
 ties = Counter()
 rows = []
@@ -117,12 +132,19 @@ for inst in block.getInsts():
         pin = f"{name}/{iterm.getMTerm().getName()}"
         net = iterm.getNet()
         if iterm.isOutputSignal():
-            if net is not None and (len(net.getITerms()) > 1 or net.getBTerms()):
+            connected = net is not None and (len(net.getITerms()) > 1 or net.getBTerms())
+            if connected and name not in used:
                 fail(f"{pin} is connected to net {net.getName()}")
+            if not connected and name in used:
+                fail(f"{pin} of a used spare is open")
         elif iterm.isInputSignal():
             driver = None if net is None else driver_of(net)
-            if driver is None or driver.getMaster().getName() != TIE or not driver.getName().startswith(f"spare_{match.group(1)}_"):
+            tied = driver is not None and driver.getMaster().getName() == TIE and driver.getName().startswith(f"spare_{match.group(1)}_")
+            stays_tied = name not in used or iterm.getMTerm().getName() in ("SCE", "SCD")
+            if stays_tied and not tied:
                 fail(f"{pin} is not tied by its cluster's tie cell ({'open' if net is None else net.getName()})")
+            if not stays_tied and (tied or net is None):
+                fail(f"{pin} of a used spare is {'open' if net is None else 'still tied'}")
     x, y = inst.getLocation()
     rows.append((name, master, x / dbu, y / dbu, nearest_unit(x, y), cluster))
 
@@ -167,9 +189,9 @@ if extra:
 # Write the list and the totals
 os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
 with open(args.out, "w") as handle:
-    handle.write(f"{'cell':28s} {'type':18s} {'x_um':>9s} {'y_um':>9s} nearest_unit\n")
+    handle.write(f"{'cell':28s} {'type':18s} {'x_um':>9s} {'y_um':>9s} {'nearest_unit':12s} state\n")
     for name, master, x, y, unit, _ in sorted(rows):
-        handle.write(f"{name:28s} {master:18s} {x:9.2f} {y:9.2f} {unit}\n")
+        handle.write(f"{name:28s} {master:18s} {x:9.2f} {y:9.2f} {unit:12s} {'used' if name in used else 'free'}\n")
     handle.write(f"\n{'cluster':8s} {'x_um':>9s} {'y_um':>9s} {'nearest clk leaf with room':60s} {'pins':>4s} {'distance_um':>11s}\n")
     for cluster, (cx, cy, leaf, pins, distance) in sorted(cluster_leaf.items()):
         handle.write(f"{cluster:02d}       {cx / dbu:9.2f} {cy / dbu:9.2f} {leaf:60s} {pins:4d} {distance:11.1f}\n")
@@ -191,6 +213,9 @@ total_cells = sum(unit_cells.values())
 for unit in units:
     print(f"spare_report: unit {unit:10s} {unit_cells[unit]:6d} cells ({100.0 * unit_cells[unit] / total_cells:4.1f}%),"
           f" {by_unit[unit]:2d} clusters nearest ({100.0 * by_unit[unit] / max(len(cluster_unit), 1):4.1f}%)")
+for name in sorted(used):
+    print(f"spare_report: used {name}")
+print(f"spare_report: {len(used)} spares used, {spares - len(used)} free")
 print(f"spare_report: list in {args.out}")
 if failures:
     print(f"spare_report: FAIL, {len(failures)} items failed")

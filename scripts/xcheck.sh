@@ -11,8 +11,10 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$work"
 cd "$work"
 
-# Take the RTL in the order of design.json
-files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$root/design.json")
+# Take the RTL in the order of design.json, or of XCHECK_DESIGN for the revision's patched copy
+design=${XCHECK_DESIGN:-$root/design.json}
+echo "xcheck: RTL of $design"
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 sources=""
 for file in $files; do
   sources="$sources $root/$file"

@@ -86,18 +86,18 @@ top = "drw_tb"
 files = ["tb/drw_tb_model.sv", "tb/drw_tb.sv", "tb/drw_gate_check.sv"]
 plusargs = ["+test=core_reset +seed=6", "+test=stalls +seed=4"]
 
-# hand-off views, committed as make views writes them
+# release 1.3's views, committed as make signoff writes them from this database
 [[rebuilt]]
-committed = "views/drw.lef"
-built = "build/views/drw.lef"
+committed = "views/release_1_3/drw.lef"
+built = "build/views_release_1_3/drw.lef"
 
 [[rebuilt]]
-committed = "views/drw_*.lib"
-built = "build/views/drw_*.lib"
+committed = "views/release_1_3/drw_*.lib"
+built = "build/views_release_1_3/drw_*.lib"
 
 [[rebuilt]]
-committed = "views/drw_*.sdc"
-built = "build/views/drw_*.sdc"
+committed = "views/release_1_3/drw_*.sdc"
+built = "build/views_release_1_3/drw_*.sdc"
 
 # the bench must refuse a wrong reference word
 [[fault]]

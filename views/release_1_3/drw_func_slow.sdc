@@ -1,0 +1,109 @@
+# drw functional mode at the slow corner
+
+# Written by flow/views_sdc.tcl from constraints/drw_func.sdc. Each port delay counts from the clock
+# arrival at the register nearest the mean arrival of ihp-sg13g2/drw/eco/6_final.odb at the slow corner.
+# apb_pclk: mean 0.8134 ns, register u_apb_regs.regs[18]$_DFF_P_/CLK
+set apb_pclk_arrival_early 0.7728
+set apb_pclk_arrival_late 0.8542
+# clk: mean 1.7901 ns, register u_banks.luma_capture_q[126]$_DFF_P_/CLK
+set clk_arrival_early 1.7006
+set clk_arrival_late 1.8796
+
+# core clock
+set clk_period 7.2727
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# APB clock
+set apb_period 20.0
+create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
+set_clock_uncertainty -setup 0.4 [get_clocks apb_pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks apb_pclk]
+
+# functional mode
+# Hold test_mode low, since functional mode runs on the synchronized resets.
+# scan_en stays free, so that the flow also repairs hold on the shift paths.
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers, loads and fanout
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {wr_valid wr_addr[*] wr_data[*]}]
+set_max_fanout 8 [current_design]
+
+# transition limits
+# Data pins stay within 1.0 ns at every corner, under a seventh of the clk period and inside the
+# kit's delay tables. The clock network is held to 0.22 ns, which keeps every flop and SRAM clock
+# pin under 150 ps at the typical corner, since the kit's slow edges are about 1.5 times the typical.
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.22 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# block input, west edge
+set block_inputs [get_ports {in_valid in_data[*] in_hdr[*]}]
+set_input_delay -clock clk -max [expr {$clk_arrival_late + 2.9}] $block_inputs
+set_input_delay -clock clk -min [expr {$clk_arrival_early + 0.0}] $block_inputs
+set_output_delay -clock clk -max [expr {2.9 - $clk_arrival_late}] [get_ports in_ready]
+set_output_delay -clock clk -min [expr {0.0 - $clk_arrival_early}] [get_ports in_ready]
+
+# write port, east edge
+set write_outputs [get_ports {wr_valid wr_addr[*] wr_data[*]}]
+set_output_delay -clock clk -max [expr {3.6 - $clk_arrival_late}] $write_outputs
+set_output_delay -clock clk -min [expr {0.0 - $clk_arrival_early}] $write_outputs
+set_input_delay -clock clk -max [expr {$clk_arrival_late + 3.6}] [get_ports wr_ready]
+set_input_delay -clock clk -min [expr {$clk_arrival_early + 0.0}] [get_ports wr_ready]
+
+# APB3, north edge
+set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay -clock apb_pclk -max [expr {$apb_pclk_arrival_late + 8.0}] $apb_inputs
+set_input_delay -clock apb_pclk -min [expr {$apb_pclk_arrival_early + 0.0}] $apb_inputs
+set_output_delay -clock apb_pclk -max [expr {8.0 - $apb_pclk_arrival_late}] $apb_outputs
+set_output_delay -clock apb_pclk -min [expr {0.0 - $apb_pclk_arrival_early}] $apb_outputs
+
+# scan ports, a quarter of each clock's period
+# Chains 0 to 10 shift on clk and chain 11 on apb_pclk. scan_en and test_mode
+# count from clk alone, so their paths into the APB side are crossings.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set core_scan_delay [expr {0.25 * $clk_period}]
+set apb_scan_delay [expr {0.25 * $apb_period}]
+set_input_delay -clock clk -max [expr {$clk_arrival_late + $core_scan_delay}] [concat $core_scan_in [get_ports {scan_en test_mode}]]
+set_input_delay -clock clk -min [expr {$clk_arrival_early + 0.0}] [concat $core_scan_in [get_ports {scan_en test_mode}]]
+set_input_delay -clock apb_pclk -max [expr {$apb_pclk_arrival_late + $apb_scan_delay}] [get_ports {scan_in[11]}]
+set_input_delay -clock apb_pclk -min [expr {$apb_pclk_arrival_early + 0.0}] [get_ports {scan_in[11]}]
+set_output_delay -clock clk -max [expr {$core_scan_delay - $clk_arrival_late}] $core_scan_out
+set_output_delay -clock clk -min [expr {0.0 - $clk_arrival_early}] $core_scan_out
+set_output_delay -clock apb_pclk -max [expr {$apb_scan_delay - $apb_pclk_arrival_late}] [get_ports {scan_out[11]}]
+set_output_delay -clock apb_pclk -min [expr {0.0 - $apb_pclk_arrival_early}] [get_ports {scan_out[11]}]
+
+# resets
+# Give each reset pin a zero delay on its own clock, so that the synchronizer's
+# first stage has a clocked start, and bound it below as an asynchronous input.
+set_input_delay -clock clk -max [expr {$clk_arrival_late + 0.0}] [get_ports rst_n]
+set_input_delay -clock clk -min [expr {$clk_arrival_early + 0.0}] [get_ports rst_n]
+set_input_delay -clock apb_pclk -max [expr {$apb_pclk_arrival_late + 0.0}] [get_ports apb_presetn]
+set_input_delay -clock apb_pclk -min [expr {$apb_pclk_arrival_early + 0.0}] [get_ports apb_presetn]
+# Bound each reset pin as an asynchronous input, since it comes from outside without a clock.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+# Drop hold at the synchronizer, which samples the pin with no phase relation to its clock.
+set_false_path -hold -from [get_ports {rst_n apb_presetn}]
+
+# clock-domain crossings
+# Bound core to APB words to one core period. They are held behind a synchronized handshake.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+# Bound APB to core words to one core period. They are held behind a synchronized handshake.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+# Drop hold on core to APB crossings, whose clocks have no phase relation.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+# Drop hold on APB to core crossings, whose clocks have no phase relation.
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+
+# clocks through the built tree
+set_propagated_clock [all_clocks]
