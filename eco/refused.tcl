@@ -55,7 +55,7 @@ proc load_count {net} {
 # rebuilt database with other names must stop here. The function of each was read off that
 # netlist. Sign-off's equivalence check proves the result against the patched RTL.
 set joined {
-  write_done_n  _11602_                          sg13g2_inv_1     "u_apb_regs write_done, inverted"
+  write_done    _11601_                          sg13g2_nor3_1    "u_apb_regs write_done"
   select_ctrl   _11945_                          sg13g2_nor2_1    "u_apb_regs select_ctrl, paddr[11:2] = 0"
   pslverr       net180                           sg13g2_sdfrbpq_1 "u_apb_regs pslverr_q, the apb_pslverr register"
 }
@@ -98,13 +98,15 @@ if {$read_loads ne "_37528_"} { fail "_37527_/Y drives [join $read_loads {, }], 
 puts "revision: read term _37527_ (sg13g2_a22oi_1) A1 on u_apb_regs.ack_next, A2 on [$read_other getName] (select_status)"
 
 # Find the nearest spare cluster with the cells that the function needs
-# The flag needs two NOR2, one AOI21 and a flop:
+# The flag needs an inverter, two NOR2, one AOI21 and a flop. The inverted write_done of the
+# netlist already drives the fanout limit of 8, so a spare inverter makes another copy.
+#   write_done_n = inv(write_done)
 #   write_pwdata = nor2(write_done_n, pwdata_n)        write_done & apb_pwdata[1]
 #   hold_n       = nor2(flag, pslverr)
 #   flag_next    = a21oi(write_pwdata, select_ctrl, hold_n)
-set needed {sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_sdfrbpq_1 1}
+set needed {sg13g2_inv_2 1 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_sdfrbpq_1 1}
 set points {}
-foreach role {write_done_n select_ctrl pslverr} {
+foreach role {write_done select_ctrl pslverr} {
   lappend points [inst_center [[driver_of [dict get $nets $role]] getInst]]
 }
 lappend points [inst_center $read_gate]
@@ -160,11 +162,12 @@ foreach entry $ranked {
   }
 }
 if {$chosen eq ""} { fail "no cluster holds the cells that the change needs" }
+set inv_write [lindex [dict get $cells sg13g2_inv_2] 0]
 set nor_write [lindex [dict get $cells sg13g2_nor2_1] 0]
 set nor_hold [lindex [dict get $cells sg13g2_nor2_1] 1]
 set aoi_next [lindex [dict get $cells sg13g2_a21oi_1] 0]
 set flop [lindex [dict get $cells sg13g2_sdfrbpq_1] 0]
-set used [list $nor_write $nor_hold $aoi_next $flop]
+set used [list $inv_write $nor_write $nor_hold $aoi_next $flop]
 puts "revision: cluster $chosen, spares [join [lmap inst $used {$inst getName}] {, }]"
 
 # Compare the choice with the committed list of used spares
@@ -194,7 +197,7 @@ puts "revision: pwdata_n is [[dict get $nets pwdata_n] getName], apb_pwdata[1] i
 
 # Find the apb_pclk leaf net with room for one more clock pin, nearest to the flop
 # The tree is walked from the port through its buffers, and a leaf is a net with a load that is no buffer.
-set fanout_limit 8
+set ::fanout_limit 8
 set leaves {}
 set queue [list [$block findNet apb_pclk]]
 while {[llength $queue]} {
@@ -214,7 +217,7 @@ while {[llength $queue]} {
 }
 set clock_net ""
 foreach net $leaves {
-  if {[load_count $net] >= $fanout_limit} continue
+  if {[load_count $net] >= $::fanout_limit} continue
   set d [net_distance $net $flop_point]
   if {$clock_net eq "" || $d < $clock_distance} {
     set clock_net $net
@@ -245,7 +248,7 @@ while {[llength $queue]} {
 }
 set reset_net ""
 foreach net $reset_nets {
-  if {[load_count $net] >= $fanout_limit} continue
+  if {[load_count $net] >= $::fanout_limit} continue
   set has_reset 0
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "RESET_B"} { set has_reset 1 }
@@ -277,6 +280,7 @@ foreach inst $used {
 
 # Create the new nets
 foreach {role name} {
+  write_done_n  u_apb_regs.write_done_n
   flag          u_apb_regs.refused_flag_q
   flag_next     u_apb_regs.refused_flag_next
   write_pwdata  u_apb_regs.write_done_pwdata_1
@@ -298,6 +302,10 @@ proc reconnect {inst pin net} {
   } else {
     set from "nothing"
   }
+  # Keep every net that gains a load within the fanout limit
+  if {[$iterm isInputSignal] && [load_count $net] >= $::fanout_limit} {
+    fail "net [$net getName] has [load_count $net] loads already, so [$inst getName]/$pin cannot join it"
+  }
   set touch [$net isDoNotTouch]
   $net setDoNotTouch 0
   $iterm connect $net
@@ -307,6 +315,8 @@ proc reconnect {inst pin net} {
 }
 
 # Wire the flag
+reconnect $inv_write A [dict get $nets write_done]
+reconnect $inv_write Y [dict get $nets write_done_n]
 reconnect $nor_write A [dict get $nets write_done_n]
 reconnect $nor_write B [dict get $nets pwdata_n]
 reconnect $nor_write Y [dict get $nets write_pwdata]

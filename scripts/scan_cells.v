@@ -99,3 +99,12 @@ module scan_reference_flop (
   assign IN_RESET = !RESET_B;
 
 endmodule
+
+// Reference flop outside the chains, whose output net follows the scan netlist's flop
+module scan_reference_unused (
+  input CLK,
+  input D,
+  input Q,
+  input RESET_B
+);
+endmodule

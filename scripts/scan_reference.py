@@ -15,7 +15,16 @@ def main():
     parser.add_argument("reference", help="netlist without scan, such as the synthesized one")
     parser.add_argument("chains", help="each chain's flops in order, from scan_chains.py")
     parser.add_argument("output")
+    parser.add_argument("--outside", help="flops on no chain, each with the scan netlist's instance and a reason")
     args = parser.parse_args()
+
+    # read the flops that stand outside the chains
+    outside = {}
+    if args.outside:
+        for line in open(args.outside):
+            if line.strip() and not line.startswith("#"):
+                flop, instance, reason = line.split(None, 2)
+                outside[flop] = (instance, reason.strip())
 
     # index every chain flop in chain order
     index = {}
@@ -35,6 +44,7 @@ def main():
     # give each flop a load port and a state output, numbered as on the chains
     failures = []
     found = set()
+    followed = []
 
     def replace(match):
         indent, cell, space, name, opening = match.groups()
@@ -44,6 +54,17 @@ def main():
         if not FLOP.match(cell):
             failures.append(f"{plain} is a {cell}, which the reference model does not cover")
             return match.group(0)
+        if plain in outside and plain not in index:
+            instance, reason = outside[plain]
+            body = match.string[match.end():match.string.index(");", match.end())]
+            output = re.search(r"\.Q\(([^()]*)\)", body)
+            if output is None:
+                failures.append(f"{plain} has no Q output to follow")
+                return match.group(0)
+            followed.append(plain)
+            print(f"scan_reference: {plain} is outside the chains and follows {instance} ({reason})")
+            return (f"{indent}assign {output.group(1).strip()} = scan_tb.dut.\\{instance} .Q;\n"
+                    f"{indent}scan_reference_unused{space}{name}{opening}")
         if plain not in index:
             failures.append(f"{plain} is on no chain of the scan netlist")
             return match.group(0)
@@ -72,7 +93,7 @@ def main():
     for failure in failures[:10]:
         print(f"scan_reference: FAIL {failure}")
     print(f"scan_reference: {'FAIL' if failures else 'pass'}, {len(found)} of {flops} chain flops "
-          f"found in {module} of {args.reference}")
+          f"found in {module} of {args.reference}, {len(followed)} flops outside the chains")
     return 1 if failures else 0
 
 

@@ -27,7 +27,7 @@ fi
 
 # Number the reference's flops as on the chains
 [ -f "$reference" ] || { echo "scan_sim: FAIL, there is no reference netlist $reference"; exit 1; }
-python3 "$scripts/scan_reference.py" "$reference" chains.txt reference.v || status=1
+python3 "$scripts/scan_reference.py" "$reference" chains.txt reference.v --outside "$scripts/scan_outside.txt" || status=1
 flops=$(wc -l < parity.txt)
 
 # Give each flop its chance of a 1 in the biased patterns
