@@ -6,7 +6,9 @@ severity, the fix now in the specification, and the test or run that covers it. 
 top-level testbench (see *Bukoba-DRW verification*). Rows V1 to V4 come from a second reading of the plan and the
 requirements. Row C1 is a change made after the RTL freeze. Rows C2 to C4 are changes of release 1.1, which keeps
 the RTL of release 1.0. Row C5 is the RTL change of release 1.3, whose gating plan was read for failing cases before
-it landed.
+it landed. Row C6 is the metal-only change of release 1.4: before the patch was written, an independent reading that
+had only the change request, *Bukoba-DRW interface* with the new rule and the planned RTL and layout patch looked for
+failing cases in it.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +179,23 @@ it landed.
        the acknowledge's rise until after its fall, and in shift mode the gate is open in every cycle.
      - sign-off's ``bench``, ``mutants``, ``equiv``, ``crossings`` and ``slack`` checks, ``make scan-sim``, ``make
        xcheck`` and ``make power-table``, in the release run of 1.3
+   * - C6
+     - ``STATUS.REFUSED`` must count every refused access exactly once. The cases read were: a refused access and a
+       clear back to back in either order, an access or a clear that waits while a configuration transfer holds
+       the registers, the APB reset alone at 45 points across a refused access and during a transfer, the first
+       access after the reset, a core reset alone, ``CTRL`` bit 1 reading 0, and the layout's gates against the RTL
+       over all 32 input combinations. No failure was found in the flag's logic. Three risks were named: a flag set
+       from ``pslverr_q`` alone would count a refused write that waits and then succeeds, if ``apb_pslverr`` could
+       be high while ``apb_pready`` is low; a hold miss at fast on the flag's short input paths could lose a clear,
+       and a metal-only change has no cell to mend it; the flag is on no scan chain, so the capture of
+       ``apb_prdata[2]`` depends on a flop that the patterns do not load. The page gave no rule for the first and
+       no note on writes to ``CTRL`` with bit 1 set.
+     - medium
+     - The RTL raises ``apb_pslverr`` only with ``apb_pready`` (``pslverr_next = pready_next & refused``), which the
+       page now states together with the advice to commit with ``CTRL`` = 0x1 inside a checked sequence (section
+       *Refused accesses (release 1.4)*). The flag's paths are timed at every corner and listed. The flop is named
+       in ``scripts/scan_outside.txt`` as the one flop outside the chains, and the scan simulation follows it in
+       capture. The bench's two-state reads, the order of back-to-back accesses and the reset sweep's limits are
+       listed in *Bukoba-DRW verification*, section *Release 1.4 bench*.
+     - ``test=config`` and ``test=apb_reset`` of the patched bench, sign-off's ``equiv``, ``slack`` and
+       ``gatesim`` checks, ``make revision-paths`` and ``make scan-sim`` in run 34, and the release run of 1.4

@@ -7,9 +7,54 @@ north edge. The core clock enters at the southwest corner. This page gives what 
 and close it at the top level. Port behaviour and registers are in *Bukoba-DRW interface*.
 
 The figures below belong to the views of release 1.3, which run 32 wrote from its ECO database
-(``build/flow/results/ihp-sg13g2/drw/eco/6_final.odb``). Figures marked run 33 come from the release run of 1.3, a
-``make signoff`` on a clean checkout of the commit that holds those views, which rebuilt them equal. The signal pins
-stand at new positions on their edges against release 1.2, so take the new abstract (see *Pins*).
+(``build/flow/results/ihp-sg13g2/drw/eco/6_final.odb``), except in *Release 1.4* just below. Figures marked run 33
+come from the release run of 1.3, a ``make signoff`` on a clean checkout of the commit that holds those views, which
+rebuilt them equal. The signal pins stand at new positions on their edges against release 1.2, so take the new
+abstract (see *Pins*).
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only revision of release 1.3. It adds ``STATUS.REFUSED`` and ``CTRL.CLEAR_REFUSED``
+(*Bukoba-DRW interface*, section *Refused accesses (release 1.4)*) on five spare cells, and changes only wires and
+vias: new wires on Metal1 to Metal3, and old wires of the rerouted nets removed on Metal1 to Metal4. Every cell, the
+fill, the pins and the outline are release 1.3's, and its abstract is equal to release 1.3's ``drw.lef``. An SoC
+that placed release 1.3 keeps the block's place, its routing to the pins and its supply straps. Take the rest of
+the hand-off set again from ``views/`` and the views that ``make signoff`` writes under ``build/views/``: the GDS, the
+netlist, both SPEF files, both timing models and the four constraint files. Release 1.3's set stays under
+``views/release_1_3/`` and ``build/views_release_1_3/``.
+
+The models differ from release 1.3's in the APB input arcs that reach the new flag. The largest changes are below
+(run 34), and every other arc moved by 35 ps or less. The port budgets of the specification still hold with
+margin, and the clock arrivals at the registers are unchanged within 1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - arc
+     - release 1.3
+     - release 1.4
+   * - setup of ``apb_psel``, ``apb_penable``, ``apb_pwrite`` at slow, rise
+     - 5.327, 5.301, 5.095 ns
+     - 5.688, 5.660, 5.453 ns
+   * - setup of ``apb_pwdata[1]`` at slow, fall
+     - 2.722 ns
+     - 3.056 ns
+   * - hold of ``apb_penable`` and ``apb_psel`` at slow, rise
+     - -0.240, -0.265 ns
+     - -0.168, -0.196 ns
+   * - hold of ``apb_penable`` and ``apb_psel`` at fast, rise
+     - -0.069, -0.076 ns
+     - -0.046, -0.054 ns
+
+For the driver, nothing of release 1.3 changes but bit 2 of ``STATUS`` and bit 1 of ``CTRL``. Where the SoC's bridge
+drops ``apb_pslverr``, write ``CTRL`` = 0x2 before a sequence of accesses and read ``STATUS`` after it: bit 2 set
+means that at least one access was refused. Note that any write to ``CTRL`` with bit 1 set clears the flag, so
+software that wrote ``CTRL`` with all bits set must write 0x1 to commit.
+
+The flag's flop is on no scan chain. Shift is unchanged, but in capture ``apb_prdata[2]`` reads the flop in a read of
+``STATUS``, so mask that capture or generate the patterns again with the flop as a non-scan cell (see *Test*).
 
 Outline and layers
 ------------------
@@ -418,7 +463,8 @@ up and keeps the base layers, so the block's outline, pins and abstract stay as 
 Test
 ----
 
-Hold ``test_mode`` and ``scan_en`` low in functional use. For scan test, set ``test_mode`` to 1, which passes both
+Hold ``test_mode`` and ``scan_en`` low in functional use. From release 1.4, ``spare_25_sdfrbpq_1_0``
+(``STATUS.REFUSED``) is the one flop on no chain. For scan test, set ``test_mode`` to 1, which passes both
 reset pins straight to the registers, and hold ``rst_n`` and ``apb_presetn`` high while you shift. Shift with
 ``scan_en`` at 1 and both clocks at 25 MHz. Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` and holds flops of
 one clock only, with no lock-up latch.

@@ -416,6 +416,29 @@ A metal-only change uses them as follows:
 #. Route only the changed nets (incremental global route, then detailed route), with every other wire and the
    base layers unchanged, and run sign-off on the result.
 
+Release 1.4 used the procedure for the first time (``eco/refused.tcl``, run 34), and met the following:
+
+* The final netlist seldom holds a term in the polarity that the new logic wants. The change was mapped onto the
+  nets that exist, checked by their drivers, and sign-off's equivalence check proves it against the patched RTL. A
+  term that is always 0 where it is read (``ack_next`` in the read of ``STATUS`` bit 2) can take a new signal by
+  moving one pin of the existing gate, which saves spares.
+* Every net that gains a load must stay within the fanout limit of 8. Release 1.4's inverted ``write_done`` already
+  drove eight pins, so a spare inverter makes another copy of it, and the script refuses any join over the limit.
+* The report lists a ``clk`` leaf for each cluster, but a change in the APB domain needs an ``apb_pclk`` leaf and a
+  net of the APB reset tree. The script finds both by walking the trees from their roots and takes the nearest net
+  with fewer than 8 loads.
+* A net of the frozen netlist can lie far from the nearest cluster. Release 1.4's copy of ``apb_pwdata[1]``
+  inverted runs about 500 um to cluster 25.
+* The router's incremental mode on the final database routes every net again, not only the changed ones (15 nets
+  asked for, 99,532 vertical wires in its track assignment). The stage therefore routes in a copy of the database in
+  which every other net is held as fixed special wires, and writes the new wires back into the edited database. A
+  held net that a new wire cannot clear is routed again in the next round, up to four rounds.
+* The router crashed (signal 11 in ``updateDbAccessPoints``) when the copy was read from ``.odb``, so the copy is
+  handed to it as DEF.
+* Pin access of the whole block takes about a minute of each round at 8 threads, however few nets change.
+* A used spare flop is the one flop on no chain. It takes its functional input in shift and capture, and the scan
+  patterns must mask what it feeds (*Bukoba-DRW verification*, section *Scan*).
+
 Sizes
 -----
 

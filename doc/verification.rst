@@ -473,6 +473,56 @@ needs the checker changed by hand. ``make bench-lanes2`` does not build the chec
 in the one run above. The gate-names rule was seen to fail on the misspelled copy once, and that copy is not kept as
 a case.
 
+Release 1.4 bench
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``STATUS.REFUSED`` and ``CTRL.CLEAR_REFUSED`` (*Bukoba-DRW interface*, section *Refused accesses
+(release 1.4)*). The RTL and bench of release 1.3 stay locked, so ``eco/refused.patch`` changes a copy that ``make
+eco-source`` writes into ``build/eco/source``, and ``signoff/drw_eco.toml`` runs the bench, coverage and mutants on
+it through ``eco/design.json``. The twelve runs stay as they are, and the new tests join two of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - new checks
+   * - ``test=config``
+     - a set by each kind of refusal (a write while ``COMMIT`` is 1 to each configuration register, a write to
+       ``STATUS``, a read and a write of the unlisted offsets 0x020 and 0x070), the flag held across later successful
+       accesses, no set by a successful access, the clear, writing 0 to ``CLEAR_REFUSED``, ``CLEAR_REFUSED`` reading
+       0, a clear and ``COMMIT`` = 1 in one write, a read of ``STATUS`` right after a refused access, a clear that
+       waits while a configuration transfer holds the registers, and a core reset alone leaving the flag
+   * - ``test=apb_reset``
+     - the APB reset alone in mid-traffic, with a refused read placed at 24 points across the fall of
+       ``apb_presetn``, and an access in the first cycle after the reset ends
+   * - every run
+     - the model tracks the flag from the accesses that it sees complete at the port, and every read of ``STATUS``
+       is compared with it
+
+``make eco-bench`` runs the twelve runs in Verilator outside sign-off, and ``make eco-bench-case`` applies
+``tests/cases/refused_no_clear.patch`` on top of the patched copy, which drops the clear from the flag, and expects
+``test=config`` to fail with ``STATUS.REFUSED reads 1 after a clear, expected 0``. CI runs both, with ``signoff run
+signoff/drw_eco.toml --only lock,design,bench``.
+
+In run 34's sign-off of the revision, the main bench catches 28 of the 30 mutants drawn over all modules and 18 of
+the 20 drawn in control logic, the figures of release 1.3. The draw has one mutant in the new logic, 23
+(``write_done`` stuck at 1 in ``clear_refused``), which ``test=config`` catches. The survivors are release 1.3's
+(24, 26, 107 and 108 of that draw), numbered 25, 27, 107 and 108 now, since mutant 23 joined the draw. With the
+clock gate checks, the benches together catch 29 of 30 and 20 of 20.
+
+The bench has these limits on the new flag:
+
+* Its register reads go into two-state variables, and the monitor compares with ``!=``, so an unknown value on
+  ``STATUS`` bit 2 would read as 0. The four-state check (``make xcheck`` on ``eco/design.json``) runs on the
+  patched RTL instead.
+* A refused access and a clear with no idle cycle between them depend on the order in which the register tests post
+  their accesses. No test forces that timing.
+* The writes that meet a configuration transfer run while ``REFUSED`` is already 1, so they would not show a flag
+  set by a write that waits while it would be refused. The RTL raises ``apb_pslverr`` only together with
+  ``apb_pready``, which sign-off's equivalence check holds the netlist to.
+* The APB reset sweep covers refused reads only, not a clear or a refused write in the reset.
+
 Own sign-off scripts
 --------------------
 
@@ -509,7 +559,9 @@ only when the check refuses that input for the expected reason.
    * - ``spare-report``
      - ``SPARE_DB`` (the ECO stage's ``6_final.odb``) and the spare settings of ``flow/config.mk``
      - ``spare_bad_cells.py`` connects a spare inverter's output to a spare NAND input and removes a spare
-       multiplexer in a copy of the database (``spare-report-case``)
+       multiplexer in a copy of the database (``spare-report-case``). On the revision, with ``SPARE_USED``,
+       ``spare_used_bad_list.py`` leaves the first used spare out of a copy of the list and lists a free one
+       (``spare-report-used-case``)
    * - ``lef-check``
      - the views in ``CHECKS_VIEWS`` (``build/views``): ``drw.lef`` against ``drw.gds`` and ``drw.v``
      - ``lef_moved_pin.py`` moves ``wr_valid`` to the west edge and obstructs TopMetal2 in a copy of the abstract
@@ -530,6 +582,14 @@ with its bad input on the final database, since CI builds no routed database. ``
 transition distribution at the slow corner (counts over 0.5, 0.7 and 1.0 ns, the ten worst data and clock pins)
 and judges nothing.
 
+From release 1.4, ``make signoff`` runs every script on both databases: release 1.3's, with its views under
+``build/views_release_1_3``, and the revision's, with its views under ``build/views``. On the revision, ``scan-sim``
+takes the patched RTL's synthesis as its reference, ``xcheck`` the patched RTL through ``XCHECK_DESIGN``, and
+``spare-report`` the list of used spares in ``eco/spares_used.txt`` through ``SPARE_USED``. A used spare must have
+its output and every input but a flop's ``SCE`` and ``SCD`` on the revision's nets, and every other spare must be as
+placed. ``make revision-paths`` lists the worst setup and hold path through each net that the revision routed again,
+at both corners in both modes, and judges nothing.
+
 Scan shift and capture simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -545,6 +605,15 @@ too, tied. The script skips every cell whose instance name begins with ``spare_`
 of them are scan flops. A spare scan flop on a chain fails. ``make scan-spare-case`` adds a ``sg13g2_sdfrbpq_1``
 named ``spare_0_sdfrbp_0`` with its inputs on a tie net to a copy of the netlist (``scan_spare_flop.py``) and passes
 only when the chain check accepts it and counts it.
+
+Release 1.4 uses one spare flop, ``spare_25_sdfrbpq_1_0``, for ``STATUS.REFUSED``. Its ``SCE`` and ``SCD`` stay
+tied, so it is the one flop of the design outside the chains, and in shift it takes its functional input at every
+``apb_pclk`` edge. ``scripts/scan_outside.txt`` names it, the reference netlist's flop that it stands for
+(``u_apb_regs.refused_flag_q``) and the reason. The reference's flop then follows the scan netlist's in capture, so
+that the capture of ``apb_prdata[2]``, which reads the flag in a read of ``STATUS``, compares like with like. Without
+the list, run 34's simulation failed on the reference's flop being on no chain and on three captures of
+``apb_prdata[2]``. The flag's own next-state logic (three spare gates and the inverter) is therefore not tested by
+the capture, and no bad-input case for the list is kept.
 
 ``scripts/scan_tb.sv`` then runs the netlist in Verilator in cycles of 40 ns with ``test_mode`` at 1, as in shift
 mode. The inputs change while both clocks are low, ``clk`` rises 10 ns into the cycle and ``apb_pclk`` 10 ns after it,

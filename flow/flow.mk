@@ -23,7 +23,7 @@ flow_gate = echo "gate: $(1)" && $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_GATE) RUN_LO
   GATE_LOG=$(FLOW_LOGS)/gate_$(1) && grep -q '^gate: $(1) passed' $(FLOW_LOGS)/gate_$(1).log
 
 .PHONY: synth floorplan gplace place cts early floorplan-check floorplan-check-case gate-case ci flow-report flow-image unit-image
-.PHONY: run-floorplan grt route final eco run-eco revision run-revision revision-paths eco-synth views run-views signoff route-image
+.PHONY: run-floorplan grt route final eco run-eco revision run-revision revision-paths revision-image eco-synth views run-views signoff route-image
 
 # Stages: each builds only when the content of its inputs changed, and its gate always runs
 synth:
@@ -124,9 +124,10 @@ VIEWS ?= $(DRW_ROOT)/build/views
 VIEWS_SOURCE ?= $(ECO_RESULTS)
 VIEWS_CORNERS = slow fast
 VIEWS_MODES = func shift
-views: eco
+# make views writes the hand-off set, which is the release 1.4 revision's
+views: revision
 	$(MAKE) --no-print-directory -f $(DRW_ROOT)/flow/flow.mk run-views DRW_RTL=$(DRW_RTL) FLOW_WORK=$(FLOW_WORK) \
-	  VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS=$(VIEWS)
+	  VIEWS_SOURCE=$(REVISION_RESULTS) VIEWS=$(VIEWS)
 
 # Each corner gets its parasitics first, then the stand-alone constraints by mode, then its model.
 # The platform's run target pipes through tee, so each session's success is read from its log.
@@ -150,7 +151,8 @@ run-views:
 	done
 	@ls -l $(VIEWS)
 
-# Slack of the paths through the revision's changed nets, from the views' parasitics, one corner and mode a session
+# Slack of the paths through every net that the revision routed again, from the views' parasitics,
+# one corner and mode a session
 PATHS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 PATHS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
 PATHS_LIBERTY_slow = $(PATHS_CELLS)_slow_1p08V_125C.lib $(PATHS_SRAM)_slow_1p08V_125C.lib
@@ -162,7 +164,7 @@ revision-paths:
 	  if [ $$corner = slow ]; then liberty="$(PATHS_LIBERTY_slow)"; else liberty="$(PATHS_LIBERTY_fast)"; fi; \
 	  PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_DB=$(REVISION_RESULTS)/6_final.odb PATHS_SPEF=$(VIEWS)/drw_$$corner.spef \
 	  PATHS_LIBERTY="$$liberty" PATHS_SDC=$(DRW_ROOT)/constraints/drw_$$mode.sdc \
-	  PATHS_NETS=$(REVISION_RESULTS)/revision_nets.txt openroad -no_init -no_splash -exit -threads 4 \
+	  PATHS_NETS=$$(ls $(REVISION_RESULTS)/revision_route_[0-9].txt | tail -1) openroad -no_init -no_splash -exit -threads 4 \
 	  $(DRW_ROOT)/eco/refused_paths.tcl > $(PATHS_LOG)/$${mode}_$$corner.log 2>&1; \
 	  grep '^revision_paths' $(PATHS_LOG)/$${mode}_$$corner.log; \
 	  grep -q '^revision_paths: done' $(PATHS_LOG)/$${mode}_$$corner.log || exit 1; \
@@ -237,6 +239,13 @@ signoff:
 	done; \
 	for item in $$failed; do grep -q "^$$item " $(DRW_ROOT)/signoff/pending || { echo "signoff: $$item failed and is not pending"; exit 1; }; done; \
 	echo "signoff: done on the $$stage database and the revision, failed:$${failed:- none}"
+
+# Picture of the revision's routed nets and used spares for the run records
+REVISION_PICTURE = $(DRW_ROOT)/runs/drw_revision.png
+revision-image:
+	klayout -zz -r $(DRW_ROOT)/eco/refused_picture.py -rd def_file=$(REVISION_RESULTS)/revision_routed.def \
+	  -rd "lefs_list=$(FLOW_LEFS)" -rd spares=$(DRW_ROOT)/eco/spares_used.txt -rd image=$(REVISION_PICTURE) -rd width=900
+	rm -f $(REVISION_PICTURE).def
 
 # Layout picture of the routed design for the README, with the fill cells and the lower metals left out
 ROUTE_PICTURE = $(DRW_ROOT)/runs/drw_route.png
