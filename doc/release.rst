@@ -2,8 +2,136 @@ Bukoba-DRW release notes
 ========================
 
 Each release of ``drw`` is a commit whose plain ``make signoff`` from a clean checkout ended ``SIGNOFF PASS``, with the
-project's own scripts passing, and whose whole ``signoff run signoff/drw.toml --release`` passed on the same build.
-The newest release comes first.
+project's own scripts passing, and whose whole ``signoff run --release`` passed on the same build. From release 1.4
+that holds for both configurations, ``signoff/drw.toml`` (release 1.3's database) and ``signoff/drw_eco.toml`` (the
+revision). The newest release comes first.
+
+Release 1.4
+-----------
+
+Release 1.4 of ``drw`` is commit ``f03fa38``, the block's first metal-only revision. It adds ``STATUS.REFUSED`` and
+``CTRL.CLEAR_REFUSED`` (*Bukoba-DRW interface*, section *Refused accesses (release 1.4)*), so that the driver can
+see refused accesses although the SoC's bridge drops ``apb_pslverr``. Release 1.3 stays the frozen design: its RTL,
+flow and scripts are unchanged, and ``make`` rebuilds its database exactly.
+
+* ``eco/refused.patch`` changes a copy of release 1.3's RTL and bench (``make eco-source``), which
+  ``signoff/drw_eco.toml`` signs off against the locked limits. The bench gains the register tests and the model's
+  new behaviour, and ``rtl/`` and ``tb/`` stay release 1.3's.
+* ``eco/refused.tcl`` reconnects five spares of cluster 25 (an inverter, two NOR2, an AOI21 and a scan flop) and one
+  pin of an existing AND-OR gate of ``apb_prdata[2]`` on release 1.3's final database. ``eco/refused_route.py`` routes
+  only what changed, in a copy in which every other net is held as special wires, and writes the new wires back.
+  No cell is added, moved, removed or resized, fill included.
+* The revision is a flow variant of its own (``build/flow/results/ihp-sg13g2/drw/revision``) with its netlist, SPEF
+  and GDS, and its views are the hand-off set under ``views/``. Release 1.3's views move to ``views/release_1_3/``.
+* ``make spare-report`` takes the list of used spares (``eco/spares_used.txt``), and ``make scan-sim`` the one flop
+  outside the chains (``scripts/scan_outside.txt``).
+
+Release run
+~~~~~~~~~~~
+
+The release run, run 35, is a plain ``make signoff`` on a clean checkout of ``f03fa38``, with an empty build folder
+and 8 threads. It stamped run 32's input digests at every stage of release 1.3's flow and ECO round, built the
+revision (the same 15 changed nets, 4 released neighbours and 19 nets routed again as run 34), wrote both sets of
+views, which came out equal to the committed ones, and ran both sign-off configurations side by side. They compared
+the figures with ``runs/signoff.csv`` (release 1.3's rows from run 32, the revision's from run 34) and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS drw: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS drw_eco: 33 passed; not applicable: levels
+   signoff: done on the eco database and the revision, failed: none
+
+The revision's DRC ran the kit's rules and the extra rules (2567 s) with no marker, its LVS passed, and its
+``frozen`` check found the base layers, pins, pin order, outline and every layer from Via4 up unchanged, with
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 and ``nets_rerouted`` at 19. The
+project's own scripts passed on both databases and each refused its bad input. The whole ``signoff run --release``
+passed on the same build for ``signoff/drw.toml -D stage=eco`` (32 checks) and for ``signoff/drw_eco.toml`` (33
+checks).
+
+Views
+~~~~~
+
+The abstract is equal to release 1.3's ``drw.lef``, so the SoC keeps the block's place and routing to its pins. The
+timing models and the constraints are new. The setup arcs of ``apb_psel``, ``apb_penable`` and ``apb_pwrite`` grew by
+0.36 ns at slow and that of ``apb_pwdata[1]`` by 0.33 ns, and the hold arcs of ``apb_penable`` and ``apb_psel`` by up to
+0.085 ns (*Integrating Bukoba-DRW*, section *Release 1.4*). The clock arrivals at the registers moved by less than
+1 ps.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.4 (run 34, run 35)
+     - release 1.3 (run 33)
+   * - spares used
+     - 5 of 336 (``sg13g2_inv_2``, two ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_sdfrbpq_1`` of cluster 25), and
+       one pin of an existing gate
+     - none
+   * - nets routed again
+     - 19: 15 that the change touches and 4 neighbours released by the router's second round
+     -
+   * - layers changed
+     - new wires on Metal1 to Metal3 with Via1 and Via2, old wires removed on Metal1 to Metal4 with Via3; Via4 and up
+       unchanged (sign-off's ``frozen``)
+     -
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     -
+   * - setup WNS at slow, func and shift
+     - +0.187 ns, +1.033 ns
+     - +0.187 ns, +1.036 ns
+   * - hold WNS at fast, func and shift
+     - +0.071 ns, +0.071 ns
+     - +0.071 ns, +0.071 ns
+   * - worst path through a rerouted net
+     - setup +4.676 ns (func) and +2.019 ns (shift) at slow, hold +0.217 ns at fast (``make revision-paths``)
+     -
+   * - power at typical on the bench workload
+     - 42.12 mW
+     - 42.11 mW
+   * - IR drop, VSS and VDD
+     - 0.092%, 0.098%
+     - 0.092%, 0.098%
+   * - ``clk`` insertion and skew at slow, worst clock pin
+     - 2.150 ns, 0.367 ns, 0.191 ns
+     - the same
+   * - mutants by the main bench
+     - 28 of 30, 18 of 20 (survivors 25, 27, 107, 108)
+     - 28 of 30, 18 of 20 (survivors 24, 26, 107, 108)
+   * - coverage, lines and branches
+     - 99.2% (526 of 530), 97.3% (218 of 224)
+     - 99.2% (521 of 525), 97.3% (216 of 222)
+
+Listed misses
+~~~~~~~~~~~~~
+
+None. ``signoff/pending`` has no entry, every run of the patched bench passes, so there is no ``tb/pending``, and no
+own check failed.
+
+Known limits
+~~~~~~~~~~~~
+
+* The flag's flop is on no scan chain. Its own next-state logic, three spare gates and an inverter, is not tested by
+  the scan capture, and the capture of ``apb_prdata[2]`` needs the flop masked or the patterns made again.
+* The flag is set from ``pslverr_q`` alone. It counts an access that completes refused with a requester that keeps
+  to APB, and a requester that drops ``apb_psel`` while ``apb_pready`` is high would set it with no access complete.
+* The router's incremental mode routes every net on the final database, so the stage holds the other nets as special
+  wires in a copy and routes through DEF. Four neighbours of new pins were routed again in a second round, and
+  their old wires on Metal4 removed with those of two changed nets.
+* The inverted ``apb_pwdata[1]`` comes from the nearest of its two copies, 496 um from the cluster, and the net is
+  now 593 um long on Metal2 and Metal3.
+* The APB input setup arcs grew by up to 0.36 ns at slow, through the extra load on ``write_done``.
+* The bench reads the flag in two-state variables, forces no back-to-back refusal and clear, runs the writes that
+  meet a transfer while the flag is already set, and sweeps the APB reset only across refused reads (*Bukoba-DRW
+  verification*, section *Release 1.4 bench*).
+* ``scripts/scan_outside.txt`` has no bad-input case. Run 34 saw the scan simulation fail without it.
+* ``make slew-report`` on the views' slow SPEF gives a worst data pin of 0.960 ns, not comparable with release 1.3's
+  0.867 ns on the nominal SPEF, and the two were not compared on the same parasitics.
+* The limits of release 1.3 stand, except that the spare procedure has now been used once.
 
 Release 1.3
 -----------

@@ -8,23 +8,37 @@ direction and about 33,000 placed cells.
 
 ![drw after routing: SRAMs, cells and Metal4 to TopMetal1, fill hidden](runs/drw_route.png)
 
-**Release 1.3 is commit `6a12e10`.** Its release run, run 33, is a plain `make signoff` on a clean checkout of that
-commit. It rebuilt the block from RTL to GDS with the ECO round and the views, which came out equal byte for byte to
-the committed ones, ended `SIGNOFF PASS` with the figures compared against `runs/signoff.csv`, and passed the
-project's own scripts. The whole `signoff run signoff/drw.toml --release` on the same build passed too. Release 1.3
-keeps the outline, the pin names and edges, the function, the clocks and the constraints of release 1.2 and lowers
-the power on the bench workload from 56.10 to 42.11 mW at typical. Its signal pins stand at new positions along
-their edges, so an SoC takes its new abstract. The clock step sizes the tree builder's buffers for power and
-balances the leaves by their drivers' size first, and the core's configuration copy is clocked through its own RTL
-gate. The release note, *Bukoba-DRW release notes*, lists the views, the figures and the known limits of each
-release.
+**Release 1.4 is commit `f03fa38`.** It is the block's first metal-only revision of release 1.3: the register map
+gains `STATUS.REFUSED`, a sticky flag of accesses that completed with `apb_pslverr` high, and `CTRL.CLEAR_REFUSED`,
+which clears it (*Bukoba-DRW interface*, section *Refused accesses (release 1.4)*), so the driver can see refusals
+that the SoC's APB bridge does not pass on. The change is made on five spare cells and one pin of an existing gate
+of release 1.3's final database, only in the wires and vias. No cell is added, moved, removed or resized, and the
+abstract is equal to release 1.3's, so the SoC keeps the block's place and routing and takes the new GDS, netlist,
+parasitics, models and constraints. Release 1.3 (commit `6a12e10`) stays the frozen design, and `make` still
+rebuilds its database exactly. Its release run, run 35, is a plain `make signoff` on a clean checkout of that commit. It rebuilt release 1.3's database with run 32's digests at every stage, the revision with its 19 rerouted nets, and both sets of views equal to the committed ones, and ended `SIGNOFF PASS` for `drw` (32 checks) and for `drw_eco` (33 checks), with the own scripts passing on both databases. `signoff run --release` passed for both configurations on the same build. The release note, *Bukoba-DRW release notes*, lists the views,
+the figures and the known limits of each release.
 
 | release | commit | release run | what changed |
 |---|---|---|---|
+| 1.4 | `f03fa38` | run 35 | metal-only revision: `STATUS.REFUSED` and `CTRL.CLEAR_REFUSED` on five spare cells, 19 nets routed again on Metal1 to Metal3, abstract unchanged |
 | 1.3 | `6a12e10` | run 33 | clock tree sized for power and balanced by driver size, configuration copy behind a clock gate, power table |
 | 1.2 | `f5dab54` | run 31 | no `sg13g2_buf_1` in the scan enable and reset trees, ECO repeaters and clock round, clock check on the slow SPEF |
 | 1.1 | `a4dc851` | run 25 | transition limits of 1.0 ns (data) and 0.22 ns (clock network), spare cells, clock slew repair, mutant and scan capture checks |
 | 1.0 | `bcfb516` | run 22 | first signed-off release |
+
+| figure of release 1.4 | release 1.4 (run 34, run 35) | release 1.3 (run 33) |
+|---|---|---|
+| for the driver | `STATUS` bit 2 `REFUSED`, `CTRL` bit 1 `CLEAR_REFUSED`; every other bit, the transfer and the write port unchanged | |
+| for the SoC | abstract equal to release 1.3's `views/drw.lef`; new GDS, netlist, SPEF, models and constraints; APB input setup arcs up to 0.36 ns longer at slow | |
+| spares used | 5 of 336: `sg13g2_inv_2`, two `sg13g2_nor2_1`, `sg13g2_a21oi_1` and `sg13g2_sdfrbpq_1` of cluster 25, and one pin of an existing gate | none |
+| nets routed again, cells changed | 19 (15 changed, 4 neighbours), no cell added, removed, moved or resized | |
+| layers changed | new wires on Metal1 to Metal3, old wires removed on Metal1 to Metal4, Via4 and up unchanged | |
+| setup WNS at slow, func and shift | +0.187 ns, +1.033 ns | +0.187 ns, +1.036 ns |
+| hold WNS at fast, func and shift | +0.071 ns, +0.071 ns | +0.071 ns, +0.071 ns |
+| worst path through a rerouted net | setup +2.019 ns at slow (shift), hold +0.217 ns at fast | |
+| power at typical on the bench workload | 42.12 mW | 42.11 mW |
+
+![the revision's 19 rerouted nets on Metal1 (violet), Metal2 (blue) and Metal3 (red), with the five used spares of cluster 25 (green) and the placed cells (grey), run 34](runs/drw_revision.png)
 
 | figure | release 1.3 (run 33) | release 1.2 (run 31) | release 1.1 (run 25) |
 |---|---|---|---|
@@ -46,7 +60,22 @@ slot that advances by one macroblock row, instead of multiplying the line by the
 spread over 1 mm and whose product nets went round the north banks. The write requests at the port are unchanged.
 The core's configuration copy is clocked through its own clock gate (commit `2e45f32`), because release 1.2's power
 table gave its 420 free-running flops 2.51 mW while they change once a picture. The specification's section *RTL
-freeze* gives the details.
+freeze* gives the details. Release 1.4 changes none of these files. Its RTL change is the patch `eco/refused.patch`,
+which `make eco-source` applies to a copy.
+
+The targets of release 1.4, the revision, are these. The table after it gives release 1.3's, which the revision keeps.
+
+| target of release 1.4 | result |
+|---|---|
+| `SIGNOFF PASS` for `drw_eco` and for `drw` from one clean build | run 35: `SIGNOFF PASS drw: 32 passed` and `SIGNOFF PASS drw_eco: 33 passed`, and `--release` passed for both |
+| equivalence with the patched RTL's synthesis, patched bench on the RTL and the revision's netlist | sign-off's `equiv` and `gatesim` pass (run 34, run 35); the new register tests are in `test=config` and `test=apb_reset` |
+| mutants on the patched RTL not below release 1.3's | 28 of 30 and 18 of 20 by the main bench, the new logic's one mutant caught (run 34) |
+| setup WNS at slow and hold WNS at fast at least +0.05 ns in both modes | setup +0.187 ns (func) and +1.033 ns (shift), hold +0.071 ns in both; every rerouted net's paths listed by `make revision-paths` (run 34) |
+| cells added, removed, moved, resized 0; nets routed again recorded (aim below 40) | 0, 0, 0, 0; 19 nets (sign-off's `frozen` and `goals`) |
+| transitions, capacitance, fanout, IR drop, DRC with the extra rules, LVS, antennas as in release 1.3 | no transition, capacitance or fanout miss (sign-off's `electrical`), worst clock network pin 0.191 ns (`make clock-check`), IR 0.092% VSS and 0.098% VDD, DRC with the extra rules clean (2567 s), LVS clean, no antenna violation (run 35) |
+| abstract equal to release 1.3's, models and constraints committed and rebuilt equal | `views/drw.lef` equals `views/release_1_3/drw.lef`; `rebuilt` passes for both sets (run 35) |
+| own scripts on the revision's database | all passed in run 35, each with its bad input: `scan-sim` with the one flop outside the chains, `xcheck` on the patched RTL, `clock-check`, `lef-check`, `port-timing`, `spare-report` with the list of used spares, `power-table` |
+| CI applies the patch and runs the lock, design and bench checks of `drw_eco` | `make test` runs `make eco-function` and `make eco-bench-case` |
 
 | target | specification | release 1.3 (run 33) | release 1.2 (run 31) |
 |---|---|---|---|
@@ -73,11 +102,11 @@ freeze* gives the details.
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | 28 and 18 by the main bench, which binds at a release; 29 and 20 with the clock gate checks (survivor 26 of the gated RTL's draw) | 28 and 18; 29 and 20 (survivor 25 of the earlier draw) |
 | hand-off views | committed views equal a fresh build | `rebuilt` passes on the abstract, both timing models and the four constraint files; port timing of the models within 3.1 ps of the flat block (`make port-timing`) | within 6.6 ps |
 
-Closed: every target above, the power, clock network and skew targets of release 1.3, and each finding of *Design
-review*. Open: nothing in `signoff/pending`, and no listed miss. The known limits, among them the moved signal pins,
+Closed: every target of release 1.4 above, every target of the table above, the power, clock network and skew targets
+of release 1.3, and each finding of *Design review*, row C6 included. Open: nothing in `signoff/pending`, and no listed miss. The known limits, among them release 1.4's flag outside the scan chains and its 593 um copy of `apb_pwdata[1]`, the moved signal pins,
 the balancing's 1,157 small delay and sized-down buffers in the clock tree and the second ECO round, are listed in
 the release note and in *Bukoba-DRW verification*. The run records are in `runs/`, one for each run that decided
-something, and `runs/runs.csv` lists them.
+something (release 1.4: `runs/34_revision.rst` and `runs/35_release_1_4.rst`), and `runs/runs.csv` lists them.
 
 Note that sign-off's electrical check does not see the clock network's 0.22 ns limit. OpenSTA applies a clock's
 `-clock_path` limit only while the clock is ideal, so with the tree propagated every pin is held to the 1.0 ns data
@@ -92,9 +121,12 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 |---|---|
 | `make test` | the test command that CI runs: the model's self test, the committed vectors against their generator, the bench, coverage and mutants through `signoff`, the flow through global placement with its gates, `signoff run --early`, the floorplan and scan check, the four-state check and the scan shift simulation, each check also on its bad input |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `final`, `eco`, `views` | the flow by stage; a stage reruns when the content of its inputs changes |
-| `make signoff` | rebuilds the block from a clean build to GDS, the ECO round and the views, and runs `signoff run` whole with the own scripts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars, which compare the figures with that file, so the two options go in separate runs |
+| `make eco-source`, `eco-synth`, `revision` | the release 1.4 revision: the patched RTL and bench in `build/eco/source`, its synthesis for the equivalence check, and the metal-only change on release 1.3's final database (`eco/refused.tcl`, `eco/refused_route.py`) |
+| `make eco-bench`, `eco-bench-case` | the patched bench in Verilator outside sign-off, and its bad input |
+| `make revision-paths` | the worst setup and hold path through each net that the revision routed again, at both corners in both modes, a report that judges nothing |
+| `make signoff` | rebuilds the block from a clean build to GDS, the ECO round, the revision and both sets of views, and runs `signoff run` whole on `signoff/drw.toml` and `signoff/drw_eco.toml` with the own scripts on both databases; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars, which compare the figures with that file, so the two options go in separate runs |
 | `make run-views VIEWS_SOURCE=FOLDER` | writes the hand-off views from the routed database in a results folder, without running the flow |
-| `make scan-sim`, `xcheck`, `clock-check`, `lef-check`, `port-timing`, `spare-report` | the project's own sign-off scripts; each has a `-case` target that runs it on a bad input |
+| `make scan-sim`, `xcheck`, `clock-check`, `lef-check`, `port-timing`, `spare-report` | the project's own sign-off scripts; each has a `-case` target that runs it on a bad input, and `spare-report-used-case` refuses a wrong list of the revision's used spares |
 | `make slew-report` | the transition distribution at the slow corner and the scan enable's buffers, a report that judges nothing |
 | `make power-table` | sign-off's power split by group (clock network, sequential, combinational, SRAM), by unit and over the clock tree's levels, with the clock gates' enable activity; it fails when its groups differ from sign-off's figures, and `power-table-case` runs it on a bad input |
 | `make bench-lanes2` | the bench at `LANES = 2`, with its bad input in `bench-lanes2-case` |
@@ -103,26 +135,27 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 ## Hand-off views
 
-`views/` holds the small views: the abstract `drw.lef`, the timing models `drw_slow.lib` and `drw_fast.lib`, and the
-stand-alone constraints `drw_func_slow.sdc`, `drw_func_fast.sdc`, `drw_shift_slow.sdc` and `drw_shift_fast.sdc`. They
-were written from run 32's ECO database (`build/flow/results/ihp-sg13g2/drw/eco/6_final.odb`), and run 33, the release
-run of 1.3, rebuilt them equal. Sign-off compares each of them with the copy that
-`make signoff` writes under `build/views/` (`[[rebuilt]]` in `signoff/drw.toml`), so you commit them again whenever
-the final database changes.
+`views/` holds the small views of the hand-off set, which is release 1.4's: the abstract `drw.lef`, the timing models
+`drw_slow.lib` and `drw_fast.lib`, and the stand-alone constraints `drw_func_slow.sdc`, `drw_func_fast.sdc`,
+`drw_shift_slow.sdc` and `drw_shift_fast.sdc`. Run 34 wrote them from the revision's database
+(`build/flow/results/ihp-sg13g2/drw/revision/6_final.odb`). `views/release_1_3/` holds the same views of release 1.3,
+written by run 32 from its ECO database. Sign-off compares each set with the copy that `make signoff` writes, under
+`build/views/` for `signoff/drw_eco.toml` and under `build/views_release_1_3/` for `signoff/drw.toml` (`[[rebuilt]]`),
+so you commit them again whenever a final database changes.
 
-The GDS, the netlist and the SPEF files are built, not committed. `make views` runs the flow through the ECO round and
-writes every view under `build/views/`. To write them from a database that you have already built, run for example
-`make run-views VIEWS_SOURCE=build/flow/results/ihp-sg13g2/drw/base`, which gives `drw.gds`, `drw.v`,
-`drw_slow.spef`, `drw_fast.spef` and the small views above. `VIEWS=FOLDER` sends them elsewhere. *Integrating
-Bukoba-DRW* describes each view.
+The GDS, the netlist and the SPEF files are built, not committed. `make views` runs the flow through the revision and
+writes every view of the hand-off set under `build/views/`. To write them from a database that you have already
+built, run for example `make run-views VIEWS_SOURCE=build/flow/results/ihp-sg13g2/drw/revision`, which gives
+`drw.gds`, `drw.v`, `drw_slow.spef`, `drw_fast.spef` and the small views above. `VIEWS=FOLDER` sends them elsewhere.
+*Integrating Bukoba-DRW* describes each view and what release 1.4 changes in them.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with the data flow, the filter arithmetic, the clocking, the transition limits and the spare cells.
+- `doc/spec.rst`: the specification, with the data flow, the filter arithmetic, the clocking, the transition limits and the spare cells, with what their procedure met in release 1.4.
 - `doc/interface.rst`: ports, registers, resets and the write-port rule.
 - `doc/floorplan.rst`: the outline, banks, pins, grid and clock plan, with their derivation.
 - `doc/design_review.rst`: the review of the plan and what covers each finding.
 - `doc/verification.rst`: the bench's runs, the own scripts and the surviving mutants.
-- `doc/integration.rst`: what the SoC needs to place the block.
-- `doc/release.rst`: releases 1.3, 1.2, 1.1 and 1.0, with their views, figures and known limits.
+- `doc/integration.rst`: what the SoC needs to place the block, and what it and the driver do with release 1.4.
+- `doc/release.rst`: releases 1.4, 1.3, 1.2, 1.1 and 1.0, with their views, figures and known limits.
 - `runs/`: one record for each run that decided something, and `runs/runs.csv`.
