@@ -26,12 +26,12 @@ cases:
 function:
 	signoff run signoff/drw.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# the release 1.4 bench on the patched copy through sign-off
+# the release 1.5 bench on the patched copy through sign-off
 eco-function: eco-source
 	signoff run signoff/drw_eco.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/eco-function
 
 # the test command of the README, as CI runs it
-test: model-test cases function eco-function eco-bench-case ci xcheck xcheck-case xcheck-reset-case bench-lanes2 bench-lanes2-case
+test: model-test cases function eco-function eco-bench-case eco-bench-reset-case ci xcheck xcheck-case xcheck-reset-case bench-lanes2 bench-lanes2-case
 	$(MAKE) --no-print-directory scan-sim scan-sim-case scan-capture-case scan-constants-case scan-spare-case \
 	  SCAN_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
 	  SCAN_REFERENCE=$(FLOW_RESULTS)/1_2_yosys.v

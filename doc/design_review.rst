@@ -8,7 +8,7 @@ requirements. Row C1 is a change made after the RTL freeze. Rows C2 to C4 are ch
 the RTL of release 1.0. Row C5 is the RTL change of release 1.3, whose gating plan was read for failing cases before
 it landed. Row C6 is the metal-only change of release 1.4: before the patch was written, an independent reading that
 had only the change request, *Bukoba-DRW interface* with the new rule and the planned RTL and layout patch looked for
-failing cases in it.
+failing cases in it. Row C7 is the change of release 1.5, a second metal-only revision.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +199,16 @@ failing cases in it.
        listed in *Bukoba-DRW verification*, section *Release 1.4 bench*.
      - ``test=config`` and ``test=apb_reset`` of the patched bench, sign-off's ``equiv``, ``slack`` and
        ``gatesim`` checks, ``make revision-paths`` and ``make scan-sim`` in run 34, and the release run of 1.4
+   * - C7
+     - After a core reset, ``COMMIT`` = 0 with ``CORE_READY`` = 1 had two meanings that need opposite actions. A
+       transfer that the reset cut short counted as completed (``transfer_done = ack_q & ~request_sync``) and
+       cleared ``COMMIT``, so software had to commit again, while a first beat offered during the reset took the
+       standing commit before any read could return ``CORE_READY`` = 1, so a second commit went to the picture after
+       it. Every later picture was then written one configuration behind.
+     - high
+     - ``COMMIT`` and ``LOADS`` are held at 0 while the ``CORE_READY`` synchronizer reads 0, so a core reset always
+       cancels the pending commit and a cut-short transfer is never counted. Software commits the next picture once
+       ``CORE_READY`` reads 1 (*Bukoba-DRW interface*, section *Resets*).
+     - ``test=core_reset`` of the release 1.5 bench with the failing case, the transfer sweep and commits while
+       ``CORE_READY`` reads 0, ``make eco-bench-reset-case``, sign-off's ``equiv``, ``gatesim`` and ``slack``
+       checks on the release 1.5 revision

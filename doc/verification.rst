@@ -98,7 +98,8 @@ listed by name in ``CASE_NAMES``, and those with large pitches in ``PITCH_CASE_N
        the first macroblock of a picture (so that row 0 of Y1 to Cr of macroblock 0, 0 comes after the reset and
        must be discarded), with the decoder moving to the next picture in the first cycle after the reset, in the
        drain, during a stall, while idle with a picture offered in the first cycle after, at random times, and
-       swept across the commit and the transfer in steps of about 20 ns. ``STATUS`` is read all the time.
+       swept across the commit and the transfer in steps of about 20 ns. ``STATUS`` is read all the time. From
+       release 1.5 the run starts with the reset and commit cases of section *Release 1.5 bench*.
      - R6, R8, V2, V3, the first picture after a core reset (R2)
    * - ``+test=apb_reset +seed=8``
      - ``apb_presetn`` alone between edges during a picture, with the next picture's commit lost, then with reads held
@@ -523,6 +524,54 @@ The bench has these limits on the new flag:
   ``apb_pready``, which sign-off's equivalence check holds the netlist to.
 * The APB reset sweep covers refused reads only, not a clear or a refused write in the reset.
 
+Release 1.5 bench
+~~~~~~~~~~~~~~~~~
+
+Release 1.5 holds ``COMMIT`` and ``LOADS`` at 0 while ``CORE_READY`` reads 0 (*Bukoba-DRW interface*, section
+*Resets*). ``eco/core_reset.patch`` changes the copy after ``eco/refused.patch``. Sign-off allows twelve runs, so the
+new test runs first in ``+test=core_reset +seed=6``, ahead of the core reset cases above, and ``+test=reset_commit``
+runs it alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - checks
+   * - failing case
+     - configuration A committed with no first beat offered (``STATUS`` = 0x003), a core reset of 16 ``apb_pclk``
+       cycles with the next picture's first beat offered during it, ``STATUS`` polled back to back until
+       ``CORE_READY`` reads 1 (0x001 expected), the commit of that picture, and the picture after it programmed with
+       configuration B once ``COMMIT`` reads 0. Then the same with a reset of 6 cycles and ``STATUS`` read again 20
+       ``apb_pclk`` cycles after ``CORE_READY`` reads 1. Each picture is checked against its own values.
+   * - transfer sweep
+     - a core reset of 4 to 6 ``apb_pclk`` cycles falling 0 to 27 ``clk`` edges after a committed first beat is
+       offered, each followed by the driver's recovery and a second picture
+   * - commits in reset
+     - eight core resets with one ``CTRL.COMMIT`` write inside and one completing 10 to 30 ns after the rise, and six
+       APB resets whose first access is a commit completing at the fifth to seventh edge after the rise
+   * - every run
+     - every read that returns ``CORE_READY`` = 0 must return ``COMMIT`` and ``LOADS`` as 0, ``LOADS`` restarts at
+       every core reset, and the bench's software commits a waiting picture again once ``CORE_READY`` reads 1, as
+       the interface's rule asks, without reading ``COMMIT``
+
+``make eco-bench-reset-case`` applies ``tests/cases/core_reset_commit_kept.patch``, which takes the core reset out of
+``clear_commit``, and expects ``test=core_reset`` to fail with ``STATUS`` read wrong at the first ``CORE_READY`` = 1
+and a picture written at an address outside its own configuration. The same bench fails ``test=core_reset``,
+``test=config`` and ``test=random_resets`` on release 1.4's RTL.
+
+The bench has these limits on the change:
+
+* The failing case commits the picture unconditionally, as a driver must, but the general software model decides
+  from the bench's own knowledge whether a picture has started.
+* The transfer sweep cannot tell, from the ports, a transfer that completed on the APB side just before the reset
+  from one that the reset cut short. It covers that window in steps of one ``clk`` edge but does not count it.
+* The commits placed right after a core reset and at the fifth and sixth edge after the APB reset depend on when the
+  bench starts an access.
+* Core resets shorter than four ``apb_pclk`` cycles are outside the interface's rule. The bench waits a fixed time
+  after such a reset before it polls ``STATUS``.
+* No mutant of sign-off's draw falls on the new line. ``make eco-bench-reset-case`` stands in for its main mutant.
+
 Own sign-off scripts
 --------------------
 
@@ -877,12 +926,18 @@ drawing layers from the platform's stream map (``sg13g2.map``) and the ports fro
 * ``VDD`` is a power pin and ``VSS`` a ground pin, each with all its shapes on TopMetal1;
 * neither the abstract nor the layout has anything on TopMetal2 or TopVia2;
 * each metal layer that the layout uses is covered by its obstructions and pins, and a layer that it leaves empty has
-  no obstruction.
+  no obstruction;
+* TopMetal1 is open only within 1.64 um (the kit's minimum TopMetal1 space, TM1.b) of its pins, and no TopMetal1
+  obstruction lies within those bands.
 
 It takes about 2 s. In run 20 it passed on the views, with 88 pins on the west edge, 66 on the east edge and 109 on
 the north edge, and with 66 TopMetal1 shapes each for ``VDD`` and ``VSS``. ``lef-check-case`` passed, since the check
 refused the bad abstract on four items (the moved pin on its edge and in the layout, and the TopMetal2 obstruction
-twice). On run 32's views the check passed with the same pin and shape counts.
+twice). On run 32's views the check passed with the same pin and shape counts. Both abstracts committed before
+release 1.5 fail the TopMetal1 item (1,720,585 um2 open, 94.15% of the outline), and ``lef-check-case`` now also
+removes the TopMetal1 obstruction and expects that item to fail, five refused items in all. The second TopMetal1
+item was seen to fail once, on the writer's own abstract with one TopMetal1 rectangle over the whole die, and has no
+kept bad input.
 
 Port timing of the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
