@@ -213,7 +213,7 @@ LEF_CHECK = $(PYTHON_EXE) $(CHECKS_ROOT)/scripts/lef_check.py --gds $(CHECKS_VIE
 lef-check:
 	$(LEF_CHECK) --lef $(CHECKS_VIEWS)/drw.lef
 
-# An abstract with wr_valid on the west edge and TopMetal2 blocked must fail on both
+# An abstract with wr_valid on the west edge, TopMetal2 blocked and TopMetal1 open must fail on all three
 LEF_CASE = $(CHECKS_CASES)/lef_moved_pin.py
 lef-check-case:
 	@mkdir -p $(CHECKS_WORK)/lef
@@ -224,7 +224,8 @@ lef-check-case:
 	@grep 'FAIL' $(CHECKS_WORK)/lef/bad.log
 	@grep -q '^lef_check: FAIL  66 pins on the east edge on Metal3 (wr_valid)$$' $(CHECKS_WORK)/lef/bad.log
 	@grep -q '^lef_check: FAIL  no pin or obstruction on TopMetal2 or TopVia2$$' $(CHECKS_WORK)/lef/bad.log
-	@echo "lef-check-case: pass, the moved pin and the TopMetal2 obstruction were both found"
+	@grep -q '^lef_check: FAIL  TopMetal1 is open only within 1.64 um of its pins ([0-9,]* um2 open, [0-9.]*% of the outline, [0-9,]* um2 beyond)$$' $(CHECKS_WORK)/lef/bad.log
+	@echo "lef-check-case: pass, the moved pin, the TopMetal2 obstruction and the open TopMetal1 were all found"
 
 # Port timing of each Liberty model against the flat block at its corner
 # 10 ps is a fifth of the specification's 50 ps hold uncertainty, which a model error would spend at the SoC.

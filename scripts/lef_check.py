@@ -14,6 +14,8 @@ SIDES = [
     ('north', r'apb_\w+(\[\d+\])?|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]', 'Metal2'),
 ]
 CORNER_UM = 20.0
+# TopMetal1 minimum space, the kit's rule TM1.b
+CLEARANCE_UM = 1.64
 failures = 0
 
 
@@ -205,6 +207,28 @@ def main():
         left = db.Region(top.begin_shapes_rec(index)) - covered
         outside = '' if left.is_empty() else f' ({left.count()} outside, within {left.bbox().to_dtype(layout.dbu)})'
         verdict(left.is_empty(), f'{layer} shapes all lie under its obstructions and pins' + outside)
+
+    # TopMetal1 closed but beside the supply pins
+    dbu = layout.dbu
+    outline = db.Region(um((0, 0, width, height)).to_itype(dbu))
+    supply = db.Region()
+    for pin in macro['pins'].values():
+        for layer, box in pin['rects']:
+            if layer == 'TopMetal1':
+                supply.insert(um(box).to_itype(dbu))
+    obstruction = db.Region()
+    for box in macro['obstructions'].get('TopMetal1', []):
+        obstruction.insert(um(box).to_itype(dbu))
+    bands = supply.sized(round(CLEARANCE_UM / dbu)) & outline
+    free = outline - supply - obstruction
+    beyond = free - bands
+    square = dbu * dbu
+    verdict(beyond.is_empty(), f'TopMetal1 is open only within {CLEARANCE_UM:g} um of its pins '
+            f'({free.area() * square:,.0f} um2 open, {100 * free.area() / outline.area():.2f}% of the outline, '
+            f'{beyond.area() * square:,.0f} um2 beyond)')
+    near = obstruction & bands
+    verdict(near.is_empty(), f'TopMetal1 obstructions keep {CLEARANCE_UM:g} um from its pins'
+            + ('' if near.is_empty() else f' ({near.area() * square:,.0f} um2 closer, within {near.bbox().to_dtype(dbu)})'))
 
     if failures:
         print(f'lef_check: FAIL, {failures} items refused', flush=True)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Abstract with a write port pin on the wrong edge and a TopMetal2 obstruction
+# Abstract with a write port pin on the wrong edge, TopMetal2 obstructed and TopMetal1 open
 
 import re
 import sys
@@ -26,6 +26,12 @@ if not size or not obstruction:
 text = (text[:obstruction.end()] + f"    LAYER TopMetal2 ;\n     RECT  0 0 {size.group(1)} {size.group(2)} ;\n"
         + text[obstruction.end():])
 print("lef_moved_pin: TopMetal2 obstructed over the macro")
+
+# Open TopMetal1 between the supply stripes
+text, count = re.subn(r"    LAYER TopMetal1 ;\n(     RECT  [^\n]*\n)+", "", text)
+if count != 1:
+    sys.exit(f"lef_moved_pin: no TopMetal1 obstruction in {good}")
+print("lef_moved_pin: TopMetal1 obstruction removed")
 
 open(bad, "w").write(text)
 print(f"lef_moved_pin: wrote {bad}")
