@@ -62,7 +62,7 @@ side for the pins and is exactly 3:2.
      - 1655.64 x 1103.76
      - 1634.88 x 1088.64
    * - area (um2)
-     - 1,827,452
+     - 1,827,429
      - 1,779,796
 
 The core holds 52.99% at the floorplan with those figures, and 52.24% with the RTL as it stands now. The clock tree and

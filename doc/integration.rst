@@ -7,10 +7,39 @@ north edge. The core clock enters at the southwest corner. This page gives what 
 and close it at the top level. Port behaviour and registers are in *Bukoba-DRW interface*.
 
 The figures below belong to the views of release 1.3, which run 32 wrote from its ECO database
-(``build/flow/results/ihp-sg13g2/drw/eco/6_final.odb``), except in *Release 1.4* just below. Figures marked run 33
+(``build/flow/results/ihp-sg13g2/drw/eco/6_final.odb``), except in *Release 1.5* and *Release 1.4* just below and
+where they name run 36. Figures marked run 33
 come from the release run of 1.3, a ``make signoff`` on a clean checkout of the commit that holds those views, which
 rebuilt them equal. The signal pins stand at new positions on their edges against release 1.2, so take the new
 abstract (see *Pins*).
+
+Release 1.5
+-----------
+
+Release 1.5 is a second metal-only revision, made on release 1.4's database. ``COMMIT`` and ``LOADS`` are held at 0
+while ``CORE_READY`` reads 0, so a core reset cancels a pending commit and every picture after it waits for a new one
+(*Bukoba-DRW interface*, section *Resets*). The change uses four more spare cells of cluster 25 and moves nine pins of
+existing gates. Every cell, the fill, the pins and the outline are still release 1.3's.
+
+The abstract now obstructs TopMetal1 over the block except the supply stripes (see *Views*), for release 1.3's
+database too. Its pins are unchanged, so an SoC that placed release 1.3 or 1.4 keeps the block's place, its routing to
+the pins and its TopVia2 onto the stripes, but it must read the new ``drw.lef`` and move any wire of its own that runs
+on TopMetal1 over the block. Take the rest of the hand-off set again from ``views/``.
+
+The models differ from release 1.4's only in the APB input arcs (run 36). At slow the setup arcs of ``apb_paddr``
+are up to 0.077 ns shorter, and every other setup arc moved by 0.021 ns or less and every hold arc by 0.009 ns or less.
+The clock arrivals at the registers moved by less than 1 ps.
+
+The driver changes as follows:
+
+* After a core reset, wait until ``CORE_READY`` reads 1, then commit the picture that the decoder offers next. If
+  that is the picture that you programmed last, write ``CTRL.COMMIT`` = 1 alone. Do not read ``COMMIT`` to decide,
+  since it is always 0 then.
+* After the APB reset, wait until ``CORE_READY`` reads 1 before you commit. A commit that completes at the fifth
+  ``apb_pclk`` edge after ``apb_presetn`` rises has no effect.
+* ``LOADS`` counts from 0 again after either reset.
+
+The SoC must hold ``rst_n`` low for at least four ``apb_pclk`` cycles.
 
 Release 1.4
 -----------
@@ -82,8 +111,8 @@ Outline and layers
      - TopMetal2
      - run 32, ``make lef-check``
 
-The LEF obstructs Metal1 to Metal5 over the whole outline, and TopMetal1 carries the block's supply stripes, so route
-over the block on TopMetal2 only.
+The LEF obstructs Metal1 to Metal5 over the whole outline, and TopMetal1 over the outline except the block's supply
+stripes, so route over the block on TopMetal2 only.
 
 Pins
 ----
@@ -176,7 +205,8 @@ committed under ``views/``. Those copies were written by run 32 from its ECO dat
      - layout with the standard cells and SRAM macros merged
    * - ``drw.lef``
      - abstract with signal pins on Metal3 (west and east) and Metal2 (north), ``VDD`` and ``VSS`` on the TopMetal1
-       stripes, and obstructions over the whole block on Metal1 to Metal5
+       stripes, obstructions over the whole block on Metal1 to Metal5, and a TopMetal1 obstruction between the
+       stripes
    * - ``drw.v``
      - final netlist with scan and antenna diodes, without fill cells
    * - ``drw_slow.lib``, ``drw_fast.lib``
@@ -188,15 +218,19 @@ committed under ``views/``. Those copies were written by run 32 from its ECO dat
      - the block's constraints by mode and corner, which read without any helper, with the transition limits of
        1.0 ns on data pins and 0.22 ns on the clock network
 
-The abstract shows TopMetal1 as it is drawn. It holds nothing but the supply stripes, so it has no obstruction of its
-own. Keep the SoC's wires over the block on TopMetal2, which the block leaves empty.
+The TopMetal1 obstruction leaves open each supply stripe and 1.64 um on both sides of it, which is the kit's minimum
+TopMetal1 space (TM1.b). A TopVia2 array as wide as a stripe therefore keeps its spacing to the obstruction, and you
+reach the supply pins from TopMetal2 anywhere along the stripes. No other wire fits in the open bands, and the middle
+0.72 um of the 4.0 um gap within each pair stays obstructed. Beside the stripes, 159,295 um2 of TopMetal1 is open
+(8.72% of the outline), all of it within those bands (run 36, ``make lef-check``).
 
 The parasitics are extracted with the flow's rules and every capacitance is scaled by 1.12 at slow and 0.88 at fast,
 which are the RC corners at which the block is signed off.
 
 Drive ``clk`` at its pin at the southwest corner, where the block's tree starts. ``apb_pclk`` enters on the north edge
-and may have any phase against ``clk``. In functional mode ``clk`` runs at 137.5 MHz (7.2727 ns) and ``apb_pclk`` at
-50 MHz (20 ns). In shift mode both run at 25 MHz (40 ns).
+and may have any phase against ``clk``. In functional mode ``clk`` runs at up to 137.5 MHz (7.2727 ns) and ``apb_pclk``
+at up to 50 MHz (20 ns), in any ratio to each other, and either may stop between edges outside a reset. In shift mode
+both run at 25 MHz (40 ns).
 
 The block's insertion delay adds to the SoC's own latency up to each clock pin. The table gives the mean arrival of
 each clock at the block's registers, which is also the reference of every port budget below, and the register that
@@ -355,10 +389,12 @@ Resets
 ------
 
 ``rst_n`` resets the core and ``apb_presetn`` the APB register file. Both clocks must run while a reset is asserted.
-A core reset alone abandons the picture in progress, keeps the APB registers, and leaves the next picture waiting for
-a commit. An APB reset alone clears the registers and lets the core finish its current picture with the values that it
-loaded. The edges at which each port changes, the power-up sequence, the minimum lengths and the software rule after a
-core reset are in *Bukoba-DRW interface*, section *Resets*.
+A core reset alone abandons the picture in progress, keeps the configuration registers and clears ``COMMIT`` and
+``LOADS``, so every picture after it waits for a commit that software writes once ``CORE_READY`` reads 1. Hold
+``rst_n`` low for at least four ``apb_pclk`` cycles, so that the APB side sees it. An APB reset alone clears the
+registers and lets the core finish its current picture with the values that it loaded, and software commits again
+once ``CORE_READY`` reads 1. The edges at which each port changes, the power-up sequence and the minimum lengths are in
+*Bukoba-DRW interface*, section *Resets*.
 
 The block's own constraints put each port delay on the clock arrival at the register nearest the mean arrival of the
 block's registers. The hand-off constraints give that arrival as two numbers for each clock, the early and the late

@@ -24,7 +24,7 @@ AND of two registers of its own clock domain, so it changes only just after a ri
    * - ``clk``
      - in
      -
-     - core clock, 137.5 MHz (7.2727 ns)
+     - core clock, at most 137.5 MHz (7.2727 ns)
    * - ``rst_n``
      - in
      - none
@@ -64,7 +64,7 @@ AND of two registers of its own clock domain, so it changes only just after a ri
    * - ``apb_pclk``
      - in
      -
-     - APB clock, 50 MHz (20 ns), asynchronous to ``clk``
+     - APB clock, at most 50 MHz (20 ns), asynchronous to ``clk``
    * - ``apb_presetn``
      - in
      - none
@@ -90,8 +90,9 @@ AND of two registers of its own clock domain, so it changes only just after a ri
      - see `Scan`_
      - scan chains, chain ``n`` from ``scan_in[n]`` to ``scan_out[n]``
 
-In this page cycle ``n`` is the ``clk`` cycle that ends at rising edge ``n``, and a value "in cycle ``n``" is the value
-sampled at that edge.
+Either clock may run at any frequency up to its rated one, in any ratio to the other. Figures in ns hold at the rated
+frequencies. In this page cycle ``n`` is the ``clk`` cycle that ends at rising edge ``n``, and a value "in cycle ``n``"
+is the value sampled at that edge.
 
 Block input
 -----------
@@ -147,18 +148,24 @@ When beats are taken
 A picture starts when its first beat is offered. The block holds that beat with ``in_ready`` low until the previous
 picture's last write request has been presented, ``wr_ready`` has been high, and the configuration transfer of
 `Configuration transfer`_ has completed. That transfer waits for ``CTRL.COMMIT``, so a picture never starts without a
-commit.
+commit. The block leaves the drain, and asks for the next picture's transfer, only in a cycle after one with
+``wr_ready`` high, so a stall between pictures delays both.
 
-From then on ``in_ready`` in cycle ``n`` equals ``wr_ready`` in cycle ``n-1``, until the picture's last beat (row 7 of
-Cr of macroblock ``W-1``, ``H-1`` by the block's own count) is taken. With ``wr_ready`` high the block takes one beat
-every cycle, so a block of eight beats takes 8 cycles, at the picture's edges too. After the last beat ``in_ready``
-stays low while the block finishes the picture's right-edge columns (32 cycles), drains its pipeline and presents the
-last requests.
+From then on, with ``LANES`` = 4, ``in_ready`` in cycle ``n`` equals ``wr_ready`` in cycle ``n-1``, until the
+picture's last beat (row 7 of Cr of macroblock ``W-1``, ``H-1`` by the block's own count) is taken. With ``wr_ready``
+high the block takes one beat every cycle, so a block of eight beats takes 8 cycles, at the picture's edges too. After
+the last beat ``in_ready`` stays low while the block finishes the picture's right-edge columns (32 cycles), drains its
+pipeline and presents the last requests.
 
-Between pictures a beat that is not a picture's first beat is taken and discarded. ``in_ready`` is then high for one
-cycle, in the cycle after such a beat is offered with ``wr_ready`` high, so these beats are discarded at most every
-other cycle. This is how the rest of a picture that a core reset abandoned is drained. Because the block decides
-``in_ready`` from the beat offered in the cycle before, the offered beat must not change before it is transferred.
+At ``LANES`` = 2, ``in_ready`` in cycle ``n`` is ``wr_ready`` in cycle ``n-1`` ANDed with a phase that changes after
+every cycle that follows one with ``wr_ready`` high, so a block takes 16 cycles with ``wr_ready`` high. The number of
+cycles after the last beat is not specified at ``LANES`` = 2.
+
+Between pictures a beat that is not a picture's first beat is taken and discarded. It is taken in the first of the
+second, fourth, sixth and later idle cycles of its offer that follows a cycle with ``wr_ready`` high, so these beats
+are discarded at most every other cycle. This is how the rest of a picture that a core reset abandoned is drained.
+Because the block decides ``in_ready`` from the beat offered in the cycle before, the offered beat must not change
+before it is transferred.
 
 Write port
 ----------
@@ -227,7 +234,8 @@ only for reads and at the APB reset.
      - R, write 1 sets
      - 0
      - hands the registers to the core for the next picture. Writing 0 has no effect. Cleared by a completed
-       configuration transfer and by the APB reset.
+       configuration transfer and by either reset, and held at 0 while the APB side sees ``CORE_READY`` = 0, see
+       `Resets`_.
    * -
      -
      - 1
@@ -263,7 +271,7 @@ only for reads and at the APB reset.
      - ``LOADS``
      - RO
      - 0
-     - completed configuration transfers since the APB reset, modulo 256
+     - completed configuration transfers since ``CORE_READY`` last rose, modulo 256. Held at 0 like ``COMMIT``.
    * - 0x008
      - ``PIC_SIZE``
      - 6:0
@@ -358,7 +366,8 @@ Access rules
 * A write to ``STATUS``, and any access to an offset that the table does not list (0x020 to 0x03C and 0x070 upwards
   included), completes with ``apb_pslverr`` high and changes no register other than ``REFUSED``. A refused read
   returns 0.
-* A write to ``CTRL`` always succeeds. ``COMMIT`` can be cleared only by a configuration transfer or the APB reset.
+* A write to ``CTRL`` always succeeds. ``COMMIT`` can be cleared only by a configuration transfer or a reset, and
+  writing 1 to it has no effect while it is held at 0 (see `Resets`_).
 * A read that is not refused has no side effects. A read returns the values that hold in the cycle in which it
   completes.
 
@@ -397,8 +406,12 @@ The core keeps its own copy of the registers and uses only that copy during a pi
 offered and the previous picture has been written out, the core holds the beat and requests a transfer. The APB side
 answers only while ``COMMIT`` is 1. It then holds its registers, the core loads its copy, the APB side clears
 ``COMMIT`` and increments ``LOADS``, and the core takes the first beat. The exchange crosses four two-flop
-synchronizers. With ``COMMIT`` already set it takes six to nine ``apb_pclk`` cycles and about eight ``clk`` cycles,
-about 200 ns at 50 MHz.
+synchronizers. Counted from the start of the cycle in which the first beat is first offered, with the core idle,
+``COMMIT`` set and ``wr_ready`` high, ``COMMIT`` reads 0 in a read that completes 4 ``clk`` plus 5 ``apb_pclk`` cycles
+later at the earliest and 5 ``clk`` plus 8 ``apb_pclk`` cycles later at the latest (129 to 196 ns). The beat is taken
+7 ``clk`` plus 4 ``apb_pclk`` cycles to 9 ``clk`` plus 7 ``apb_pclk`` cycles after that start (131 to 206 ns). The
+latest figures include an edge missed at each synchronizer and an access that completes at the edge where the
+acknowledge would rise.
 
 You program a picture by writing every register that changes and then writing ``CTRL.COMMIT`` = 1. Every picture needs
 its own commit, even when no register changes. You can program the next picture as soon as ``COMMIT`` reads 0, which
@@ -414,7 +427,9 @@ Resets
 Each reset pin is sampled by three flops in its own clock domain, so both its assertion and its release take effect at
 clock edges. Edges below are counted from the first rising edge after the pin changes. A pin change close to an edge
 can be seen one edge later. Both clocks must run while a reset is asserted, and a reset must span at least two edges of
-its clock to take effect. With ``test_mode`` = 1 both pins act on the registers directly, for scan test only.
+its clock to take effect. Outside a reset either clock may stop between edges. The other domain goes on, and a
+configuration transfer, with any APB access that meets it, completes once both clocks run. With ``test_mode`` = 1 both
+pins act on the registers directly, for scan test only.
 
 .. list-table::
    :header-rows: 1
@@ -433,20 +448,23 @@ its clock to take effect. With ``test_mode`` = 1 both pins act on the registers 
      - From the third edge the picture in progress is abandoned. Beats taken but not yet written out are lost, and
        the core's copy of the configuration is cleared. Nothing of the abandoned picture affects a later one.
      - Every register except ``REFUSED`` clears at the fourth edge, ``COMMIT`` and ``LOADS`` included. If a transfer
-       holds the registers, it completes first with the values that software committed, and the registers clear after
-       it. ``REFUSED`` clears after the third edge together with ``apb_prdata`` and does not wait for a transfer.
+       holds the registers, it completes first with the values that software committed, and the configuration
+       registers clear after it. ``REFUSED`` clears after the third edge together with ``apb_prdata`` and does not wait
+       for a transfer.
    * - the other domain
-     - The APB registers keep their values, and accesses complete as usual. ``CORE_READY`` reads 0 in every read that
-       completes at least four ``clk`` cycles plus four ``apb_pclk`` cycles after ``rst_n`` falls, while it stays
-       low.
+     - The configuration registers keep their values, and accesses complete as usual. ``CORE_READY`` reads 0 in every
+       read that completes at least four ``clk`` cycles plus four ``apb_pclk`` cycles after ``rst_n`` falls, while it
+       stays low. Every read that returns ``CORE_READY`` = 0 returns ``COMMIT`` and ``LOADS`` as 0, and a write of
+       ``CTRL.COMMIT`` = 1 then has no effect.
      - The core finishes the current picture with the copy that it loaded. The next picture waits for a commit.
    * - pin rises
-     - The core leaves reset at the third ``clk`` edge. The first beat can be transferred at the fifth edge at the
-       earliest. ``CORE_READY`` reads 1 in every read that completes at least four ``clk`` cycles plus four
-       ``apb_pclk`` cycles after ``rst_n`` rises.
+     - The core leaves reset at the third ``clk`` edge, and no beat is taken before the fifth edge. ``CORE_READY``
+       reads 1 in every read that completes at least four ``clk`` cycles plus four ``apb_pclk`` cycles after ``rst_n``
+       rises. A write of ``CTRL.COMMIT`` = 1 takes effect if it completes no earlier than one edge before the first
+       read that can return 1.
      - The APB side leaves reset at the third ``apb_pclk`` edge. An access may start in any cycle, and it completes at
-       the fifth edge at the earliest. Reads that complete before the sixth edge return ``CORE_READY`` = 0, and later
-       ones the core's state.
+       the fifth edge at the earliest. Reads that complete before the seventh edge return ``CORE_READY`` = 0, and later
+       ones the core's state. A write of ``CTRL.COMMIT`` = 1 that completes at the fifth edge has no effect.
 
 At power-up, assert both resets together with both clocks running, and hold them for at least eight ``apb_pclk``
 cycles. The transfer handshake has no reset of its own on the APB side and is cleared through the core reset.
@@ -455,12 +473,13 @@ During a core reset, and up to the second ``clk`` edge after ``rst_n`` rises, th
 beat that it offers. After a core reset the block discards offered beats until a picture's first beat arrives, so the
 decoder may either finish the abandoned picture or start a new one.
 
-A core reset clears the core's copy of the configuration, so the next picture needs a commit. A transfer that the
-reset interrupts may still complete on the APB side, which clears ``COMMIT`` and increments ``LOADS`` although the
-core has loaded nothing. After a core reset, wait until ``CORE_READY`` reads 1, then read ``COMMIT``. If it is 0, write
-``CTRL.COMMIT`` = 1 again, since the registers keep their values. If it is 1, the next picture uses the committed
-values. This rule needs a core reset of at least four ``apb_pclk`` cycles, so that the APB side has seen the
-interrupted transfer end before ``CORE_READY`` reads 1 again.
+A core reset clears the core's copy of the configuration, and the APB side clears ``COMMIT`` and ``LOADS`` when it sees
+the reset. A commit written before or during a core reset is therefore never used, a transfer that the reset
+interrupts is not counted, and every picture after the reset waits for a new commit. After a core reset, wait until
+``CORE_READY`` reads 1, then commit the picture that the decoder offers next. The registers keep their values, so if
+that is the picture that you programmed last, write ``CTRL.COMMIT`` = 1 alone. After the APB reset, also wait until
+``CORE_READY`` reads 1 before you commit. Hold ``rst_n`` low for at least four ``apb_pclk`` cycles, so that the APB
+side sees the core reset.
 
 Where events meet
 -----------------
@@ -479,7 +498,8 @@ Where events meet
    * - ``CTRL.COMMIT`` = 1 is written while ``COMMIT`` is 1
      - no change, and only one transfer follows
    * - ``CTRL.COMMIT`` = 1 is written during a core reset
-     - The write succeeds, ``COMMIT`` stays 1, and the first picture after the reset uses the committed values.
+     - The write completes. Once the APB side sees the reset, ``COMMIT`` is 0 whether the write came before or after.
+       Commit again after the reset as `Resets`_ describes.
    * - an APB access, ``CTRL.COMMIT`` = 1 included, is in progress when the APB reset takes effect
      - The access is not aborted. It waits with ``apb_pready`` low and completes after the reset, against the cleared
        registers. A write then takes effect, so a held commit hands cleared registers to the next picture. End every
@@ -491,21 +511,23 @@ Where events meet
    * - the APB reset comes during a picture
      - The picture finishes with the values that it loaded.
    * - the core reset comes while a picture's first beat waits for its transfer
-     - The transfer may complete on the APB side although the core loads nothing. Commit again as `Resets`_ describes.
+     - The transfer is abandoned and not counted in ``LOADS``, and ``COMMIT`` reads 0. If the decoder offers the beat
+       again, it waits for the commit that software writes once ``CORE_READY`` reads 1, see `Resets`_.
    * - the core reset comes in the middle of a picture
      - The picture is abandoned, see `Resets`_. The last request comes in the cycle that ends at the second ``clk``
        edge after ``rst_n`` falls.
    * - an APB access comes during a core reset
-     - It completes as usual, and ``CORE_READY`` reads as `Resets`_ gives. Configuration writes succeed unless
-       ``COMMIT`` is 1.
+     - It completes as usual, and ``CORE_READY``, ``COMMIT`` and ``LOADS`` read as `Resets`_ gives. Configuration
+       writes succeed unless ``COMMIT`` is 1.
    * - a beat is offered in the cycle in which a core reset ends
      - It waits, since no beat is taken before the fifth ``clk`` edge after ``rst_n`` rises. A first beat is then held
        for the transfer, and any other beat is discarded.
    * - an APB access starts in the cycle in which the APB reset ends
      - It waits and completes at the fifth ``apb_pclk`` edge after ``apb_presetn`` rises at the earliest.
    * - ``wr_ready`` falls in the cycle in which a picture's last request is presented
-     - The queue takes that request, which completes the picture. The next picture's transfer starts only after a
-       cycle with ``wr_ready`` high.
+     - The queue takes that request, which completes the picture. The block leaves the drain, and asks for the next
+       picture's transfer, only in a cycle after one with ``wr_ready`` high, so neither the discards nor the transfer
+       begin until ``wr_ready`` is high again.
    * - ``wr_ready`` falls in the cycle in which a picture's last beat is offered
      - ``in_ready`` is low in the next cycle, and the beat is taken after ``wr_ready`` rises. The result is the same.
    * - ``wr_ready`` is low during a transfer

@@ -235,8 +235,9 @@ request is always output ``k`` = 1, which reads the lower half's first offset in
 pitch is first read by a request of output ``k`` = 3. Neither comes before the picture's second block, because the first
 block makes no request, and the second block's first request enters the request stage 9 cycles after its last beat is
 taken. A stall holds the request, line and address stages and the slot registers together, so each request updates its
-slot exactly once. A block's first request reaches the port 12 cycles after its last beat is taken, and its last one 16
-cycles after.
+slot exactly once. With ``LANES`` = 4 and ``wr_ready`` high, a block whose last beat is taken in cycle ``n`` presents its
+requests in cycles ``n+13`` to ``n+17``, where cycle ``n`` ends at clock edge ``n`` as in *Bukoba-DRW interface*. Only
+the fifth row of a bottom block is presented in cycle ``n+17``.
 
 Picture sequence
 ~~~~~~~~~~~~~~~~
@@ -248,8 +249,9 @@ Picture sequence
    * - state
      - behaviour
    * - idle
-     - ``in_ready`` is high every other cycle while a beat that is not a picture's first beat is offered, and such beats
-       are discarded. A first beat is held, and the core requests a configuration transfer.
+     - A beat that is not a picture's first beat is taken and discarded in the first of the second, fourth, sixth and
+       later idle cycles of its offer that follows a cycle with ``wr_ready`` high. A first beat is held, and the core
+       requests a configuration transfer.
    * - load
      - waits for the transfer to complete, then loads the copy and takes the first beat
    * - run
@@ -299,7 +301,9 @@ Each reset pin goes through ``drw_reset_sync`` in its own domain: three flops th
 release are synchronous. The second flop resets the registers that drive ``in_ready``, ``wr_valid``, ``apb_pready`` and
 ``apb_pslverr``, and the third resets everything else, one edge later, so a port never shows a request whose data has
 already been cleared. In ``test_mode`` the pin reset goes to both outputs directly. The APB register file clears
-synchronously while its reset is active and no transfer is in progress.
+synchronously while its reset is active and no transfer is in progress. ``COMMIT`` and ``LOADS`` are also held at 0
+while the core-ready synchronizer reads 0, so a core reset cancels a pending commit and a transfer that it cuts short
+is never counted.
 
 Scan and clock gating
 ---------------------
@@ -438,6 +442,17 @@ Release 1.4 used the procedure for the first time (``eco/refused.tcl``, run 34),
 * Pin access of the whole block takes about a minute of each round at 8 threads, however few nets change.
 * A used spare flop is the one flop on no chain. It takes its functional input in shift and capture, and the scan
   patterns must mask what it feeds (*Bukoba-DRW verification*, section *Scan*).
+
+Release 1.5 used it a second time, on release 1.4's database (``eco/core_reset.tcl``, run 36), and met the following:
+
+* A term that the frozen netlist feeds to many gates through a buffer tree that also serves other logic cannot be
+  changed at its root. The new clear of ``COMMIT`` and ``LOADS`` is built once on spares and the nine gates' clear
+  pins move to it, in both polarities.
+* Cluster 25 had no inverter left, so a NAND2 with both inputs on one net stands in for one. After release 1.5 the
+  cluster has an ``sg13g2_o21ai_1``, an ``sg13g2_mux2_1`` and an ``sg13g2_sdfrbpq_1`` free.
+* A net that only gains a load is routed again whole. ``core_ready_sync``'s old wire had one Via4 to Metal5, so the
+  revision changes the masks of Metal1 to Metal5 and Via1 to Via4.
+* A tie net whose every load moves keeps its tie cell and has no wire.
 
 Sizes
 -----
