@@ -23,7 +23,7 @@ flow_gate = echo "gate: $(1)" && $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_GATE) RUN_LO
   GATE_LOG=$(FLOW_LOGS)/gate_$(1) && grep -q '^gate: $(1) passed' $(FLOW_LOGS)/gate_$(1).log
 
 .PHONY: synth floorplan gplace place cts early floorplan-check floorplan-check-case gate-case ci flow-report flow-image unit-image
-.PHONY: run-floorplan grt route final eco run-eco revision run-revision revision-paths revision-image eco-synth views run-views signoff route-image
+.PHONY: run-floorplan grt route final eco run-eco revision run-revision revision-1-5 run-revision-1-5 revision-paths revision-image eco-synth views run-views signoff route-image
 
 # Stages: each builds only when the content of its inputs changed, and its gate always runs
 synth:
@@ -118,16 +118,43 @@ run-revision:
 	@grep -q '^revision: done' $(REVISION_LOGS)/revision_route.log || { echo "revision: FAIL, see $(REVISION_LOGS)/revision_route.log"; exit 1; }
 	$(FLOW_ORFS) FLOW_VARIANT=revision do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# Release 1.5 revision, a metal-only change on the release 1.4 revision's database
+# eco/core_reset.tcl reconnects spare cells, eco/refused_route.py routes the nets that it changes as
+# it does for release 1.4, and the platform's final steps write the netlist, the parasitics and the GDS.
+REVISION_1_5_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/drw/revision_1_5
+REVISION_1_5_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/drw/revision_1_5
+revision-1-5: revision
+	@$(FLOW_STAGE) revision-1-5 --after revision --inputs $(DRW_ROOT)/eco/core_reset.tcl $(DRW_ROOT)/eco/refused_hold.py \
+	  $(DRW_ROOT)/eco/refused_route.tcl $(DRW_ROOT)/eco/refused_route.py $(DRW_ROOT)/eco/refused_def.py \
+	  $(DRW_ROOT)/eco/refused_write_def.tcl $(DRW_ROOT)/eco/core_reset_spares.txt \
+	  $(DRW_ROOT)/flow/names.tcl --settings $(FLOW_SETTINGS):setup,routing,finishing \
+	  --outputs $(REVISION_1_5_RESULTS)/6_final.odb $(REVISION_1_5_RESULTS)/6_final.gds \
+	  -- $(MAKE) --no-print-directory -f $(DRW_ROOT)/flow/flow.mk run-revision-1-5 DRW_RTL=$(DRW_RTL) FLOW_WORK=$(FLOW_WORK)
+
+run-revision-1-5:
+	rm -rf $(REVISION_1_5_RESULTS) $(REVISION_1_5_LOGS)
+	mkdir -p $(REVISION_1_5_RESULTS) $(REVISION_1_5_LOGS)
+	cp $(REVISION_RESULTS)/5_route.sdc $(REVISION_1_5_RESULTS)/
+	$(FLOW_ORFS) FLOW_VARIANT=revision_1_5 run RUN_SCRIPT=$(DRW_ROOT)/eco/core_reset.tcl RUN_LOG_NAME_STEM=revision \
+	  REVISION_START=$(REVISION_RESULTS)/6_final.odb REVISION_SPARES=$(DRW_ROOT)/eco/core_reset_spares.txt > /dev/null
+	@grep '^revision: ' $(REVISION_1_5_LOGS)/revision.log
+	@grep -q '^revision: edits done' $(REVISION_1_5_LOGS)/revision.log || { echo "revision: FAIL, see $(REVISION_1_5_LOGS)/revision.log"; exit 1; }
+	RESULTS_DIR=$(REVISION_1_5_RESULTS) REVISION_LEFS="$(FLOW_LEFS)" NUM_CORES=8 openroad -python -no_init -no_splash -exit \
+	  $(DRW_ROOT)/eco/refused_route.py > $(REVISION_1_5_LOGS)/revision_route.log 2>&1 || true
+	@grep '^revision: ' $(REVISION_1_5_LOGS)/revision_route.log
+	@grep -q '^revision: done' $(REVISION_1_5_LOGS)/revision_route.log || { echo "revision: FAIL, see $(REVISION_1_5_LOGS)/revision_route.log"; exit 1; }
+	$(FLOW_ORFS) FLOW_VARIANT=revision_1_5 do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # Hand-off views from the final database
 # VIEWS names the output folder and VIEWS_SOURCE the results folder of the database.
 VIEWS ?= $(DRW_ROOT)/build/views
 VIEWS_SOURCE ?= $(ECO_RESULTS)
 VIEWS_CORNERS = slow fast
 VIEWS_MODES = func shift
-# make views writes the hand-off set, which is the release 1.4 revision's
-views: revision
+# make views writes the hand-off set, which is the release 1.5 revision's
+views: revision-1-5
 	$(MAKE) --no-print-directory -f $(DRW_ROOT)/flow/flow.mk run-views DRW_RTL=$(DRW_RTL) FLOW_WORK=$(FLOW_WORK) \
-	  VIEWS_SOURCE=$(REVISION_RESULTS) VIEWS=$(VIEWS)
+	  VIEWS_SOURCE=$(REVISION_1_5_RESULTS) VIEWS=$(VIEWS)
 
 # Each corner gets its parasitics first, then the stand-alone constraints by mode, then its model.
 # The platform's run target pipes through tee, so each session's success is read from its log.
@@ -151,7 +178,7 @@ run-views:
 	done
 	@ls -l $(VIEWS)
 
-# Slack of the paths through every net that the revision routed again, from the views' parasitics,
+# Slack of the paths through every net that the two revisions routed again, from the views' parasitics,
 # one corner and mode a session
 PATHS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 PATHS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -160,11 +187,13 @@ PATHS_LIBERTY_fast = $(PATHS_CELLS)_fast_1p32V_m40C.lib $(PATHS_SRAM)_fast_1p32V
 PATHS_LOG = $(DRW_ROOT)/build/revision_paths
 revision-paths:
 	@mkdir -p $(PATHS_LOG)
+	@cat $$(ls $(REVISION_RESULTS)/revision_route_[0-9].txt | tail -1) \
+	  $$(ls $(REVISION_1_5_RESULTS)/revision_route_[0-9].txt | tail -1) | sort -u > $(PATHS_LOG)/nets.txt
 	@for corner in slow fast; do for mode in func shift; do \
 	  if [ $$corner = slow ]; then liberty="$(PATHS_LIBERTY_slow)"; else liberty="$(PATHS_LIBERTY_fast)"; fi; \
-	  PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_DB=$(REVISION_RESULTS)/6_final.odb PATHS_SPEF=$(VIEWS)/drw_$$corner.spef \
+	  PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_DB=$(REVISION_1_5_RESULTS)/6_final.odb PATHS_SPEF=$(VIEWS)/drw_$$corner.spef \
 	  PATHS_LIBERTY="$$liberty" PATHS_SDC=$(DRW_ROOT)/constraints/drw_$$mode.sdc \
-	  PATHS_NETS=$$(ls $(REVISION_RESULTS)/revision_route_[0-9].txt | tail -1) openroad -no_init -no_splash -exit -threads 4 \
+	  PATHS_NETS=$(PATHS_LOG)/nets.txt openroad -no_init -no_splash -exit -threads 4 \
 	  $(DRW_ROOT)/eco/refused_paths.tcl > $(PATHS_LOG)/$${mode}_$$corner.log 2>&1; \
 	  grep '^revision_paths' $(PATHS_LOG)/$${mode}_$$corner.log; \
 	  grep -q '^revision_paths: done' $(PATHS_LOG)/$${mode}_$$corner.log || exit 1; \
@@ -177,8 +206,8 @@ eco-synth:
 	@test -d $(ECO_SOURCE)/rtl || { echo "eco-synth: FAIL, there is no patched RTL in $(ECO_SOURCE), run make eco-source"; exit 1; }
 	$(MAKE) --no-print-directory -f $(DRW_ROOT)/flow/flow.mk synth DRW_RTL=$(ECO_SOURCE)/rtl FLOW_WORK=$(ECO_FLOW)
 
-# Whole sign-off: every stage from a clean build to the GDS, the ECO round, the release 1.4 revision,
-# both sets of views, the command on both configurations and the own scripts on both databases
+# Whole sign-off: every stage from a clean build to the GDS, the ECO round, the release 1.4 and 1.5
+# revisions, both sets of views, the command on both configurations and the own scripts on both databases
 # The routed database and the ECO variant are built side by side from the global route.
 # When the ECO round fails, the routed database before it is judged and handed off, and the failure is listed.
 # Each failure is printed, and the target fails unless all of them stand in signoff/pending.
@@ -191,6 +220,7 @@ SIGNOFF_REVISION = $(DRW_ROOT)/build/signoff-runs/full_eco
 BASE_VIEWS = $(DRW_ROOT)/build/views_release_1_3
 SIGNOFF_ARGS ?=
 SIGNOFF_SERIAL = $(findstring --record,$(SIGNOFF_ARGS))
+SPARES_USED_1_5 = $(DRW_ROOT)/build/eco/spares_used_1_5.txt
 signoff:
 	rm -rf $(FLOW_WORK) $(DRW_ROOT)/build/eco
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) grt
@@ -201,8 +231,8 @@ signoff:
 	  echo "signoff: the ECO round failed, so the routed database before it is judged"; }; \
 	results=$(FLOW_WORK)/results/ihp-sg13g2/drw/$$stage; \
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) run-views VIEWS_SOURCE=$$results VIEWS=$(BASE_VIEWS) || failed="$$failed views"; \
-	$(MAKE) --no-print-directory -C $(DRW_ROOT) eco-source eco-synth revision || failed="$$failed revision"; \
-	$(MAKE) --no-print-directory -C $(DRW_ROOT) run-views VIEWS_SOURCE=$(REVISION_RESULTS) VIEWS=$(VIEWS) \
+	$(MAKE) --no-print-directory -C $(DRW_ROOT) eco-source eco-synth revision-1-5 || failed="$$failed revision"; \
+	$(MAKE) --no-print-directory -C $(DRW_ROOT) run-views VIEWS_SOURCE=$(REVISION_1_5_RESULTS) VIEWS=$(VIEWS) \
 	  || failed="$$failed revision-views"; \
 	mkdir -p $(dir $(SIGNOFF_FULL)); \
 	(cd $(DRW_ROOT) && signoff run signoff/drw.toml -D stage=$$stage -j 8 --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS) \
@@ -211,11 +241,11 @@ signoff:
 	(cd $(DRW_ROOT) && signoff run signoff/drw_eco.toml -j 8 --out $(SIGNOFF_REVISION) $(SIGNOFF_ARGS) \
 	  > $(SIGNOFF_REVISION).log 2>&1) & revision=$$!; \
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) scan-sim SCAN_DB=$$results/6_final.odb || failed="$$failed scan-sim"; \
-	$(MAKE) --no-print-directory -C $(DRW_ROOT) scan-sim SCAN_DB=$(REVISION_RESULTS)/6_final.odb \
+	$(MAKE) --no-print-directory -C $(DRW_ROOT) scan-sim SCAN_DB=$(REVISION_1_5_RESULTS)/6_final.odb \
 	  SCAN_REFERENCE=$(ECO_FLOW)/results/ihp-sg13g2/drw/base/1_2_yosys.v || failed="$$failed scan-sim-eco"; \
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) clock-check CLOCK_DB=$$results/6_final.odb \
 	  CLOCK_SPEF=$(BASE_VIEWS)/drw_slow.spef || failed="$$failed clock-check"; \
-	$(MAKE) --no-print-directory -C $(DRW_ROOT) clock-check CLOCK_DB=$(REVISION_RESULTS)/6_final.odb \
+	$(MAKE) --no-print-directory -C $(DRW_ROOT) clock-check CLOCK_DB=$(REVISION_1_5_RESULTS)/6_final.odb \
 	  CLOCK_SPEF=$(VIEWS)/drw_slow.spef || failed="$$failed clock-check-eco"; \
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory -C $(DRW_ROOT) xcheck XCHECK_DESIGN=$(DRW_ROOT)/eco/design.json || failed="$$failed xcheck-eco"; \
@@ -226,9 +256,10 @@ signoff:
 	for check in spare-report spare-report-case; do \
 	  $(MAKE) --no-print-directory -C $(DRW_ROOT) $$check SPARE_DB=$$results/6_final.odb || failed="$$failed $$check"; \
 	done; \
+	cat $(DRW_ROOT)/eco/spares_used.txt $(DRW_ROOT)/eco/core_reset_spares.txt > $(SPARES_USED_1_5); \
 	for check in spare-report spare-report-used-case; do \
-	  $(MAKE) --no-print-directory -C $(DRW_ROOT) $$check SPARE_DB=$(REVISION_RESULTS)/6_final.odb \
-	    SPARE_USED=$(DRW_ROOT)/eco/spares_used.txt || failed="$$failed $$check-eco"; \
+	  $(MAKE) --no-print-directory -C $(DRW_ROOT) $$check SPARE_DB=$(REVISION_1_5_RESULTS)/6_final.odb \
+	    SPARE_USED=$(SPARES_USED_1_5) || failed="$$failed $$check-eco"; \
 	done; \
 	if [ -z "$(SIGNOFF_SERIAL)" ]; then wait $$base || failed="$$failed signoff"; fi; \
 	wait $$revision || failed="$$failed signoff-eco"; \
@@ -240,11 +271,11 @@ signoff:
 	for item in $$failed; do grep -q "^$$item " $(DRW_ROOT)/signoff/pending || { echo "signoff: $$item failed and is not pending"; exit 1; }; done; \
 	echo "signoff: done on the $$stage database and the revision, failed:$${failed:- none}"
 
-# Picture of the revision's routed nets and used spares for the run records
-REVISION_PICTURE = $(DRW_ROOT)/runs/drw_revision.png
+# Picture of the release 1.5 revision's routed nets and used spares for the run records
+REVISION_PICTURE = $(DRW_ROOT)/runs/drw_revision_1_5.png
 revision-image:
-	klayout -zz -r $(DRW_ROOT)/eco/refused_picture.py -rd def_file=$(REVISION_RESULTS)/revision_routed.def \
-	  -rd "lefs_list=$(FLOW_LEFS)" -rd spares=$(DRW_ROOT)/eco/spares_used.txt -rd image=$(REVISION_PICTURE) -rd width=900
+	klayout -zz -r $(DRW_ROOT)/eco/refused_picture.py -rd def_file=$(REVISION_1_5_RESULTS)/revision_routed.def \
+	  -rd "lefs_list=$(FLOW_LEFS)" -rd spares=$(DRW_ROOT)/eco/core_reset_spares.txt -rd image=$(REVISION_PICTURE) -rd width=900
 	rm -f $(REVISION_PICTURE).def
 
 # Layout picture of the routed design for the README, with the fill cells and the lower metals left out

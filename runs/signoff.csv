@@ -22,12 +22,12 @@ drw_eco,core_area_um2,1.7798e+06
 drw_eco,die_area_um2,1.82743e+06
 drw_eco,excepted_endpoints,4858
 drw_eco,exceptions,15
-drw_eco,hold_slack_ns,0.07092
+drw_eco,hold_slack_ns,0.07091
 drw_eco,lane_cycles_per_block,32
 drw_eco,max_delays_ns,7.2727
 drw_eco,period_ns,7.2727
-drw_eco,power_mw,42.1155
+drw_eco,power_mw,42.1157
 drw_eco,setup_slack_ns,0.187494
-drw_eco,synth_cells,26149
+drw_eco,synth_cells,26280
 drw_eco,timed_endpoints,30995
-drw_eco,wire_length_um,2.02534e+06
+drw_eco,wire_length_um,2.02578e+06

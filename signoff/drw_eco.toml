@@ -2,21 +2,22 @@ include = "signoff/drw.limits.toml"
 name = "drw_eco"
 design = "eco/design.json"
 
-# Release 1.4 revision: the metal-only change of eco/refused.tcl on release 1.3's final database.
-# make eco-source writes the patched RTL and bench, and make eco-synth synthesizes that RTL.
+# Release 1.5 revision: the metal-only changes of eco/refused.tcl (release 1.4) and eco/core_reset.tcl
+# on release 1.3's final database. make eco-source writes the patched RTL and bench, and make eco-synth
+# synthesizes that RTL.
 [vars]
 work = "build/flow"
 
 [files]
 synth = "build/eco/flow/results/ihp-sg13g2/drw/base/1_2_yosys.v"
-odb = "$work/results/ihp-sg13g2/drw/revision/6_final.odb"
-gds = "$work/results/ihp-sg13g2/drw/revision/6_final.gds"
+odb = "$work/results/ihp-sg13g2/drw/revision_1_5/6_final.odb"
+gds = "$work/results/ihp-sg13g2/drw/revision_1_5/6_final.gds"
 
 [frozen]
 start = "$work/results/ihp-sg13g2/drw/eco/6_final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the revision reconnects spare cells of release 1.3's final database and routes the changed nets again on Metal1 to Metal3, so cells, fill, pins, outline and every layer from Via4 up stay as they are; Via3 and Metal4 change only where old wires of the routed nets are removed"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the two revisions reconnect spare cells of release 1.3's final database and route the changed nets again on Metal1 to Metal3, so cells, fill, pins, outline and every layer from TopVia1 up stay as they are; Via3 to Metal5 change only where old wires of the routed nets are removed, on Via4 and Metal5 one via of core_ready_sync's old wire"
 
 [[goal]]
 figure = "cells_added"
@@ -112,7 +113,7 @@ top = "drw_tb"
 files = ["build/eco/source/tb/drw_tb_model.sv", "build/eco/source/tb/drw_tb.sv", "build/eco/source/tb/drw_gate_check.sv"]
 plusargs = ["+test=core_reset +seed=6", "+test=stalls +seed=4"]
 
-# hand-off views of release 1.4, committed as make signoff writes them from the revision
+# hand-off views of release 1.5, committed as make signoff writes them from the revision
 [[rebuilt]]
 committed = "views/drw.lef"
 built = "build/views/drw.lef"

@@ -2270,6 +2270,52 @@ MACRO drw
      RECT  0 0 1655.64 1103.76 ;
     LAYER Metal5 ;
      RECT  0 0 1655.64 1103.76 ;
+    LAYER TopMetal1 ;
+     RECT  0 0 20.94 1103.76 ;
+     RECT  26.42 0 27.14 1103.76 ;
+     RECT  32.62 0 96.54 1103.76 ;
+     RECT  102.02 0 102.74 1103.76 ;
+     RECT  108.22 0 172.14 1103.76 ;
+     RECT  177.62 0 178.34 1103.76 ;
+     RECT  183.82 0 247.74 1103.76 ;
+     RECT  253.22 0 253.94 1103.76 ;
+     RECT  259.42 0 323.34 1103.76 ;
+     RECT  328.82 0 329.54 1103.76 ;
+     RECT  335.02 0 398.94 1103.76 ;
+     RECT  404.42 0 405.14 1103.76 ;
+     RECT  410.62 0 474.54 1103.76 ;
+     RECT  480.02 0 480.74 1103.76 ;
+     RECT  486.22 0 550.14 1103.76 ;
+     RECT  555.62 0 556.34 1103.76 ;
+     RECT  561.82 0 625.74 1103.76 ;
+     RECT  631.22 0 631.94 1103.76 ;
+     RECT  637.42 0 701.34 1103.76 ;
+     RECT  706.82 0 707.54 1103.76 ;
+     RECT  713.02 0 776.94 1103.76 ;
+     RECT  782.42 0 783.14 1103.76 ;
+     RECT  788.62 0 852.54 1103.76 ;
+     RECT  858.02 0 858.74 1103.76 ;
+     RECT  864.22 0 928.14 1103.76 ;
+     RECT  933.62 0 934.34 1103.76 ;
+     RECT  939.82 0 1003.74 1103.76 ;
+     RECT  1009.22 0 1009.94 1103.76 ;
+     RECT  1015.42 0 1079.34 1103.76 ;
+     RECT  1084.82 0 1085.54 1103.76 ;
+     RECT  1091.02 0 1154.94 1103.76 ;
+     RECT  1160.42 0 1161.14 1103.76 ;
+     RECT  1166.62 0 1230.54 1103.76 ;
+     RECT  1236.02 0 1236.74 1103.76 ;
+     RECT  1242.22 0 1306.14 1103.76 ;
+     RECT  1311.62 0 1312.34 1103.76 ;
+     RECT  1317.82 0 1381.74 1103.76 ;
+     RECT  1387.22 0 1387.94 1103.76 ;
+     RECT  1393.42 0 1457.34 1103.76 ;
+     RECT  1462.82 0 1463.54 1103.76 ;
+     RECT  1469.02 0 1532.94 1103.76 ;
+     RECT  1538.42 0 1539.14 1103.76 ;
+     RECT  1544.62 0 1608.54 1103.76 ;
+     RECT  1614.02 0 1614.74 1103.76 ;
+     RECT  1620.22 0 1655.64 1103.76 ;
   END
 END drw
 END LIBRARY

@@ -1,8 +1,8 @@
 # drw functional mode at the slow corner
 
 # Written by flow/views_sdc.tcl from constraints/drw_func.sdc. Each port delay counts from the clock
-# arrival at the register nearest the mean arrival of ihp-sg13g2/drw/revision/6_final.odb at the slow corner.
-# apb_pclk: mean 0.8134 ns, register u_apb_regs.regs[18]$_DFF_P_/CLK
+# arrival at the register nearest the mean arrival of ihp-sg13g2/drw/revision_1_5/6_final.odb at the slow corner.
+# apb_pclk: mean 0.8135 ns, register u_apb_regs.regs[18]$_DFF_P_/CLK
 set apb_pclk_arrival_early 0.7729
 set apb_pclk_arrival_late 0.8542
 # clk: mean 1.7901 ns, register u_banks.luma_capture_q[126]$_DFF_P_/CLK

@@ -1,7 +1,7 @@
 # drw scan shift mode at the fast corner
 
 # Written by flow/views_sdc.tcl from constraints/drw_shift.sdc. Each port delay counts from the clock
-# arrival at the register nearest the mean arrival of ihp-sg13g2/drw/revision/6_final.odb at the fast corner.
+# arrival at the register nearest the mean arrival of ihp-sg13g2/drw/revision_1_5/6_final.odb at the fast corner.
 # apb_pclk: mean 0.3337 ns, register u_apb_regs.regs[309]$_DFF_P_/CLK
 set apb_pclk_arrival_early 0.3171
 set apb_pclk_arrival_late 0.3504
