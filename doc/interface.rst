@@ -455,7 +455,7 @@ pins act on the registers directly, for scan test only.
      - The configuration registers keep their values, and accesses complete as usual. ``CORE_READY`` reads 0 in every
        read that completes at least four ``clk`` cycles plus four ``apb_pclk`` cycles after ``rst_n`` falls, while it
        stays low. Every read that returns ``CORE_READY`` = 0 returns ``COMMIT`` and ``LOADS`` as 0, and a write of
-       ``CTRL.COMMIT`` = 1 then has no effect.
+       ``CTRL.COMMIT`` = 1 that completes in that time has no effect.
      - The core finishes the current picture with the copy that it loaded. The next picture waits for a commit.
    * - pin rises
      - The core leaves reset at the third ``clk`` edge, and no beat is taken before the fifth edge. ``CORE_READY``
@@ -474,8 +474,8 @@ beat that it offers. After a core reset the block discards offered beats until a
 decoder may either finish the abandoned picture or start a new one.
 
 A core reset clears the core's copy of the configuration, and the APB side clears ``COMMIT`` and ``LOADS`` when it sees
-the reset. A commit written before or during a core reset is therefore never used, a transfer that the reset
-interrupts is not counted, and every picture after the reset waits for a new commit. After a core reset, wait until
+the reset. A commit still pending when a core reset comes, or written during it, is therefore never used, a transfer
+that the reset interrupts is not counted, and every picture after the reset waits for a new commit. After a core reset, wait until
 ``CORE_READY`` reads 1, then commit the picture that the decoder offers next. The registers keep their values, so if
 that is the picture that you programmed last, write ``CTRL.COMMIT`` = 1 alone. After the APB reset, also wait until
 ``CORE_READY`` reads 1 before you commit. Hold ``rst_n`` low for at least four ``apb_pclk`` cycles, so that the APB

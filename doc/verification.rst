@@ -572,6 +572,10 @@ The bench has these limits on the change:
   after such a reset before it polls ``STATUS``.
 * No mutant of sign-off's draw falls on the new line. ``make eco-bench-reset-case`` stands in for its main mutant.
 
+In run 36's sign-off of the release 1.5 revision the main bench catches 28 of 30 and 18 of 20, as in release 1.4. The
+control draw sets aside 104 instead of 105, so release 1.4's survivors 107 and 108 are 106 and 107 now, and 25 and 27
+keep their numbers. With the clock gate checks the benches catch 29 of 30 and 20 of 20, survivor 27.
+
 Own sign-off scripts
 --------------------
 
