@@ -66,6 +66,24 @@ nets, and the second round routed those again with the changed nets:
 
 ``spare_25_low_0`` lost every load and is left with its tie cell alone, so it has no wire.
 
+The bench before the mend
+-------------------------
+
+The release 1.5 bench was first run on release 1.4's RTL, where it fails ``test=core_reset``, ``test=config`` and
+``test=random_resets``. In ``test=core_reset`` the failing case's second picture takes the first picture's
+configuration and writes outside its own buffer:
+
+.. code-block:: text
+
+   ERROR 1303.142 ns, cycle 179: STATUS reads 00000002, COMMIT or LOADS set while CORE_READY reads 0
+   ERROR 1623.142 ns, cycle 223: STATUS reads 00000003 at the first CORE_READY = 1 after the core reset, expected 00000001
+   ERROR 2611.919 ns, cycle 359: picture 2: the first beat was taken before the registers were committed
+   ERROR 2822.807 ns, cycle 388: picture 2: request 9abcba94 at df927a10, an address outside the picture
+
+With the 6-cycle reset and ``STATUS`` read 20 ``apb_pclk`` cycles late, release 1.4 reads 0x101, as the report of
+the fault gave. On the patched RTL all twelve runs pass (``make eco-bench``), and ``make eco-bench-reset-case``
+passes on ``tests/cases/core_reset_commit_kept.patch``, which puts release 1.4's clear back.
+
 Faults found by sign-off and the own scripts
 --------------------------------------------
 
