@@ -6,8 +6,141 @@ project's own scripts passing, and whose whole ``signoff run --release`` passed 
 that holds for both configurations, ``signoff/drw.toml`` (release 1.3's database) and ``signoff/drw_eco.toml`` (the
 revision). The newest release comes first.
 
-Release 1.4
+Release 1.5
 -----------
+
+Release 1.5 of ``drw`` is commit ``993fd05``, a second metal-only revision on release 1.4's database. It mends
+two faults of release 1.4:
+
+* After a core reset, ``COMMIT`` = 0 with ``CORE_READY`` = 1 could mean that the reset had used up the commit or that
+  a first beat offered during the reset had taken it, and the documented rule then committed a second time, so every
+  later picture was written one configuration behind (design review row C7). ``COMMIT`` and ``LOADS`` are now held
+  at 0 while ``CORE_READY`` reads 0, and software commits the next picture once ``CORE_READY`` reads 1
+  (*Bukoba-DRW interface*, section *Resets*).
+* The abstract left TopMetal1 open between the supply stripes, so an SoC router could run signals over the block's
+  Metal5 routes. ``flow/views.tcl`` now obstructs TopMetal1 over the outline except each stripe and 1.64 um on both
+  sides (TM1.b), for both view sets, and ``make lef-check`` fails on an abstract that leaves it open.
+
+Release 1.3 stays the frozen design, and release 1.4's revision is rebuilt as before.
+
+* ``eco/core_reset.patch`` changes the RTL and bench after ``eco/refused.patch`` (``make eco-source``), and
+  ``signoff/drw_eco.toml`` signs off the result.
+* ``eco/core_reset.tcl`` reconnects four spares of cluster 25 (an inverter, two NAND2 and a buffer) and moves the
+  clear pins of the eight ``LOADS`` gates and the ``COMMIT`` gate on release 1.4's database. ``eco/refused_route.py``
+  routes the changed nets as for release 1.4. The stage is ``make revision-1-5``
+  (``build/flow/results/ihp-sg13g2/drw/revision_1_5``), and its views are the hand-off set under ``views/``.
+* The scan capture bias loads the ``CORE_READY`` synchronizer with 1 in the transfer counter's profile, since the
+  counter now counts only then.
+
+Release run
+~~~~~~~~~~~
+
+The release run, run 37, is a plain ``make signoff`` on a clean checkout of ``993fd05``, with an empty build folder
+and 8 threads. It stamped run 32's input digests at every stage of release 1.3's flow and ECO round, and run 36's for
+both revisions, which routed the same 19 nets each as run 36. Both sets of views came out equal to the committed ones.
+It compared the figures with ``runs/signoff.csv`` (release 1.3's rows from run 32, the revision's from run 36) and
+ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS drw: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS drw_eco: 33 passed; not applicable: levels
+   signoff: done on the eco database and the revision, failed: none
+
+The revision's DRC ran the kit's rules and the extra rules (2473 s) with no marker, its LVS passed, and its
+``frozen`` check found every layer from TopVia1 up unchanged, with no cell added, removed, moved or resized and 36 nets
+routed again. The project's own scripts passed on both databases and each refused its bad input. The whole
+``signoff run --release`` passed on the same build for ``signoff/drw.toml -D stage=eco`` (32 checks) and for
+``signoff/drw_eco.toml`` (33 checks).
+
+Views
+~~~~~
+
+The abstract's pins, obstructions on Metal1 to Metal5 and outline are release 1.4's, and TopMetal1 is obstructed
+except each supply stripe and 1.64 um on both sides of it (*Integrating Bukoba-DRW*, section *Views*). Release 1.3's
+set under ``views/release_1_3/`` carries the same new abstract, and its models and constraints are unchanged. The
+revision's models differ from release 1.4's only in the APB input arcs, by up to 0.077 ns at slow, and the clock
+arrivals at the registers moved by less than 1 ps.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.5 (run 36, run 37)
+     - release 1.4 (run 34, run 35)
+   * - spares used
+     - 9 of 336: release 1.4's five, and ``sg13g2_inv_2``, two ``sg13g2_nand2_1`` and ``sg13g2_buf_2`` of cluster
+       25; ten pins of existing gates
+     - 5 of 336, and one pin of an existing gate
+   * - nets routed again against release 1.3
+     - 36: 19 of each revision, two tie nets in both
+     - 19
+   * - layers changed
+     - new wires on Metal1 to Metal3, old wires removed on Metal1 to Metal5 (on Via4 and Metal5 one via of
+       ``core_ready_sync``); TopVia1 and up unchanged (sign-off's ``frozen``)
+     - new wires on Metal1 to Metal3, old wires removed on Metal1 to Metal4
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - setup WNS at slow, func and shift
+     - +0.187 ns, +1.022 ns
+     - +0.187 ns, +1.033 ns
+   * - hold WNS at fast, func and shift
+     - +0.071 ns, +0.071 ns
+     - +0.071 ns, +0.071 ns
+   * - worst path through a net of either revision
+     - setup +4.754 ns (func) and +0.929 ns (shift) at slow, hold +0.218 ns at fast (``make revision-paths``)
+     - setup +4.676 ns (func) and +2.019 ns (shift) at slow, hold +0.217 ns at fast
+   * - power at typical on the bench workload
+     - 42.12 mW
+     - 42.12 mW
+   * - IR drop, VSS and VDD
+     - 0.092%, 0.098%
+     - 0.092%, 0.098%
+   * - ``clk`` insertion and skew at slow, worst clock pin
+     - 2.150 ns, 0.367 ns, 0.191 ns
+     - the same
+   * - mutants by the main bench
+     - 28 of 30, 18 of 20 (survivors 25, 27, 106, 107, the mutants that were 25, 27, 107 and 108 in release 1.4's
+       draw); 29 of 30 and 20 of 20 with the clock gate checks (survivor 27)
+     - 28 of 30, 18 of 20
+   * - coverage, lines and branches
+     - 99.2% (526 of 530), 97.3% (218 of 224)
+     - 99.2% (526 of 530), 97.3% (218 of 224)
+   * - TopMetal1 open over the block in the abstract
+     - 159,295 um2 (8.72% of the outline), all within 1.64 um of the stripes
+     - 1,720,585 um2 (94.15%)
+
+Listed misses
+~~~~~~~~~~~~~
+
+None. ``signoff/pending`` has no entry, every run of the patched bench passes, so there is no ``tb/pending``, and no
+own check failed.
+
+Known limits
+~~~~~~~~~~~~
+
+* ``core_ready_sync`` gains a load and is routed again whole, so one Via4 of its old wire goes, and the revision
+  changes the masks of Via4 and Metal5 too. A stage that kept the old wire and routed a branch was not written.
+* The new clear is a NAND2 with both inputs on one net in place of an inverter, since cluster 25 had none left.
+  Cluster 25 now has an ``sg13g2_o21ai_1``, an ``sg13g2_mux2_1`` and an ``sg13g2_sdfrbpq_1`` free.
+* Writes of ``CTRL.COMMIT`` = 1 that complete while the APB side sees ``CORE_READY`` = 0 are dropped without
+  ``apb_pslverr``, and one that completes at the fifth ``apb_pclk`` edge after the APB reset rises too. The driver
+  must wait for ``CORE_READY`` = 1, as *Bukoba-DRW interface* asks.
+* A core reset shorter than four ``apb_pclk`` cycles may not reach the APB side, and then acts as in release 1.4.
+* The bench's general software model decides from its own knowledge whether a picture has started, the transfer
+  sweep cannot tell from the ports a transfer that completed just before the reset, and no mutant of the draw falls
+  on the new line (*Bukoba-DRW verification*, section *Release 1.5 bench*).
+* The TopMetal1 obstruction leaves exactly TM1.b beside each stripe, with no margin, and its 0.72 um strips inside each
+  pair are narrower than TopMetal1's minimum width. OpenROAD reads them, and no other tool was tried. Whether an SoC's
+  fill would add TopMetal1 over the block, which the GDS leaves unfilled, was not looked at.
+* The block runs at other clock frequencies and ratios by design, but the bench runs only at the rated clocks.
+* The limits of release 1.4 stand.
+
 
 Release 1.4 of ``drw`` is commit ``f03fa38``, the block's first metal-only revision. It adds ``STATUS.REFUSED`` and
 ``CTRL.CLEAR_REFUSED`` (*Bukoba-DRW interface*, section *Refused accesses (release 1.4)*), so that the driver can

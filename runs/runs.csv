@@ -40,3 +40,4 @@ release run of 1.3: plain make signoff from a clean checkout,33_release_1_3,sign
 working build of the release 1.4 revision: five spares reconnected on release 1.3's final database,34_revision,sign-off without DRC and LVS on the revision,33133,642962,58.4,+0.187,0.000,+0.071 (fast),0,not run
 release run of 1.4: plain make signoff from a clean checkout,35_release_1_4,sign-off on the ECO database and the revision,33133,642962,58.4,+0.187,0.000,+0.071 (fast),0,0
 working build of the release 1.5 revision: four spares and nine pins on release 1.4's database; TopMetal1 obstructed,36_revision_1_5,sign-off on the ECO database and the revision,33133,642962,58.4,+0.187,0.000,+0.071 (fast),0,0
+release run of 1.5: plain make signoff from a clean checkout,37_release_1_5,sign-off on the ECO database and the revision,33133,642962,58.4,+0.187,0.000,+0.071 (fast),0,0
