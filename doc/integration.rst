@@ -39,7 +39,8 @@ The driver changes as follows:
   ``apb_pclk`` edge after ``apb_presetn`` rises has no effect.
 * ``LOADS`` counts from 0 again after either reset.
 
-The SoC must hold ``rst_n`` low for at least four ``apb_pclk`` cycles.
+The SoC must hold ``rst_n`` low for at least four ``clk`` cycles plus four ``apb_pclk`` cycles (109 ns at the rated
+clocks), so that the APB side sees the core reset before it ends.
 
 Release 1.4
 -----------
@@ -388,13 +389,13 @@ where ``in_valid`` and ``in_ready`` are both high.
 Resets
 ------
 
-``rst_n`` resets the core and ``apb_presetn`` the APB register file. Both clocks must run while a reset is asserted.
-A core reset alone abandons the picture in progress, keeps the configuration registers and clears ``COMMIT`` and
+``rst_n`` resets the core and ``apb_presetn`` the APB register file. Both clocks must run while a reset is asserted. A
+core reset alone abandons the picture in progress, keeps the configuration registers and clears ``COMMIT`` and
 ``LOADS``, so every picture after it waits for a commit that software writes once ``CORE_READY`` reads 1. Hold
-``rst_n`` low for at least four ``apb_pclk`` cycles, so that the APB side sees it. An APB reset alone clears the
-registers and lets the core finish its current picture with the values that it loaded, and software commits again
-once ``CORE_READY`` reads 1. The edges at which each port changes, the power-up sequence and the minimum lengths are in
-*Bukoba-DRW interface*, section *Resets*.
+``rst_n`` low for at least four ``clk`` cycles plus four ``apb_pclk`` cycles, so that the APB side sees it before it
+ends. An APB reset alone clears the registers and lets the core finish its current picture with the values that it
+loaded, and software commits again once ``CORE_READY`` reads 1. The edges at which each port changes, the power-up
+sequence and the minimum lengths are in *Bukoba-DRW interface*, section *Resets*.
 
 The block's own constraints put each port delay on the clock arrival at the register nearest the mean arrival of the
 block's registers. The hand-off constraints give that arrival as two numbers for each clock, the early and the late

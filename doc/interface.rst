@@ -473,13 +473,16 @@ During a core reset, and up to the second ``clk`` edge after ``rst_n`` rises, th
 beat that it offers. After a core reset the block discards offered beats until a picture's first beat arrives, so the
 decoder may either finish the abandoned picture or start a new one.
 
-A core reset clears the core's copy of the configuration, and the APB side clears ``COMMIT`` and ``LOADS`` when it sees
-the reset. A commit still pending when a core reset comes, or written during it, is therefore never used, a transfer
-that the reset interrupts is not counted, and every picture after the reset waits for a new commit. After a core reset, wait until
-``CORE_READY`` reads 1, then commit the picture that the decoder offers next. The registers keep their values, so if
-that is the picture that you programmed last, write ``CTRL.COMMIT`` = 1 alone. After the APB reset, also wait until
-``CORE_READY`` reads 1 before you commit. Hold ``rst_n`` low for at least four ``apb_pclk`` cycles, so that the APB
-side sees the core reset.
+A core reset clears the core's copy of the configuration, and the APB side clears ``COMMIT`` and ``LOADS`` when it
+sees the reset. A commit still pending when a core reset comes, or written during it, is therefore never used, a
+transfer that the reset interrupts is not counted, and every picture after the reset waits for a new commit. After a
+core reset, wait until ``CORE_READY`` reads 1, then commit the picture that the decoder offers next. The registers
+keep their values, so if that is the picture that you programmed last, write ``CTRL.COMMIT`` = 1 alone. After the APB
+reset, also wait until ``CORE_READY`` reads 1 before you commit. Hold ``rst_n`` low for at least four ``clk`` cycles
+plus four ``apb_pclk`` cycles (109 ns at the rated clocks), so that the APB side sees the core reset before it ends.
+After a shorter reset the APB side can see the reset only after ``rst_n`` has risen: a read before then returns the
+``CORE_READY`` = 1 from before the reset, and a commit written after that read is cancelled when the APB side sees the
+reset.
 
 Where events meet
 -----------------
@@ -502,8 +505,8 @@ Where events meet
        Commit again after the reset as `Resets`_ describes.
    * - an APB access, ``CTRL.COMMIT`` = 1 included, is in progress when the APB reset takes effect
      - The access is not aborted. It waits with ``apb_pready`` low and completes after the reset, against the cleared
-       registers. A write then takes effect, so a held commit hands cleared registers to the next picture. End every
-       access before you assert ``apb_presetn``.
+       registers. A write then takes effect, except that a ``CTRL.COMMIT`` = 1 that completes at the fifth edge has
+       none (see `Resets`_). End every access before you assert ``apb_presetn``.
    * - the APB reset meets a transfer that holds the registers
      - The transfer completes, and the picture uses the committed values. The registers clear after it.
    * - the APB reset comes after the commit but before the transfer

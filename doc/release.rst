@@ -131,7 +131,10 @@ Known limits
 * Writes of ``CTRL.COMMIT`` = 1 that complete while the APB side sees ``CORE_READY`` = 0 are dropped without
   ``apb_pslverr``, and one that completes at the fifth ``apb_pclk`` edge after the APB reset rises too. The driver
   must wait for ``CORE_READY`` = 1, as *Bukoba-DRW interface* asks.
-* A core reset shorter than four ``apb_pclk`` cycles may not reach the APB side, and then acts as in release 1.4.
+* A core reset shorter than four ``clk`` cycles plus four ``apb_pclk`` cycles can reach the APB side only after
+  ``rst_n`` has risen. A ``STATUS`` read before then returns ``CORE_READY`` = 1 from before the reset, and a commit
+  written after that read is cancelled, so the next picture waits. A reset that the APB side misses altogether acts
+  as in release 1.4.
 * The bench's general software model decides from its own knowledge whether a picture has started, the transfer
   sweep cannot tell from the ports a transfer that completed just before the reset, and no mutant of the draw falls
   on the new line (*Bukoba-DRW verification*, section *Release 1.5 bench*).
@@ -141,6 +144,8 @@ Known limits
 * The block runs at other clock frequencies and ratios by design, but the bench runs only at the rated clocks.
 * The limits of release 1.4 stand.
 
+Release 1.4
+-----------
 
 Release 1.4 of ``drw`` is commit ``f03fa38``, the block's first metal-only revision. It adds ``STATUS.REFUSED`` and
 ``CTRL.CLEAR_REFUSED`` (*Bukoba-DRW interface*, section *Refused accesses (release 1.4)*), so that the driver can

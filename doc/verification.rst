@@ -568,8 +568,11 @@ The bench has these limits on the change:
   from one that the reset cut short. It covers that window in steps of one ``clk`` edge but does not count it.
 * The commits placed right after a core reset and at the fifth and sixth edge after the APB reset depend on when the
   bench starts an access.
-* Core resets shorter than four ``apb_pclk`` cycles are outside the interface's rule. The bench waits a fixed time
-  after such a reset before it polls ``STATUS``.
+* Core resets shorter than four ``clk`` cycles plus four ``apb_pclk`` cycles (109 ns at the rated clocks) are outside
+  the interface's rule. The release 1.5 bench uses such resets too, the transfer sweep's of 4 and 5 ``apb_pclk``
+  cycles (80 and 100 ns) among them. Before each commit after a reset the bench's driver polls ``STATUS`` from four
+  ``clk`` cycles plus four ``apb_pclk`` cycles after ``rst_n`` falls, so no commit of the bench follows a read of the
+  ``CORE_READY`` = 1 from before a reset that reaches the APB side late. No test runs that case.
 * No mutant of sign-off's draw falls on the new line. ``make eco-bench-reset-case`` stands in for its main mutant.
 
 In run 36's sign-off of the release 1.5 revision the main bench catches 28 of 30 and 18 of 20, as in release 1.4. The

@@ -96,8 +96,8 @@
 +      while (!rst_n || !apb_presetn)
 +        @(posedge apb_pclk);
 +
-+      // A core reset shorter than four apb_pclk cycles can reach the APB side only after rst_n rises, so the
-+      // first read waits as long as the slowest crossing. A read before that could show CORE_READY from before.
++      // A core reset shorter than four clk cycles plus four apb_pclk cycles can reach the APB side only after
++      // rst_n rises, so the first read waits that long after the fall. An earlier one could show the old CORE_READY.
 +      while ($realtime < core_fall_time + 4 * clk_period + 4 * APB_PERIOD)
 +        @(posedge apb_pclk);
 +      read_status(status, aborted);
@@ -374,7 +374,7 @@
  
 -    // across the commit and the transfer, where software must commit again
 +    // Across the commit and the transfer. The reset clears the commit, and software commits again once CORE_READY
-+    // reads 1, so a reset of at least four apb_pclk cycles is used.
++    // reads 1. The resets of 4 to 7 apb_pclk cycles include some shorter than the interface's minimum.
      for (int step = 0; step < 10; step++) begin
        real offset;
        list.delete();

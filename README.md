@@ -36,7 +36,7 @@ The release note, *Bukoba-DRW release notes*, lists the views, the figures and t
 | figure of release 1.5 | release 1.5 (run 36, run 37) | release 1.4 (run 35) |
 |---|---|---|
 | for the driver | after a core reset, wait until `CORE_READY` reads 1 and commit the picture that the decoder offers next (`CTRL.COMMIT` = 1 alone if it is the one last programmed), without reading `COMMIT`; after the APB reset, commit only once `CORE_READY` reads 1; `LOADS` restarts at 0 after either reset | after a core reset, read `COMMIT` once `CORE_READY` reads 1 and commit again if it is 0 |
-| for the SoC | hold `rst_n` low for at least four `apb_pclk` cycles; take the new `views/drw.lef`, whose pins are unchanged, and keep every SoC wire off TopMetal1 over the block; new GDS, netlist, SPEF, models and constraints | abstract with TopMetal1 open between the stripes |
+| for the SoC | hold `rst_n` low for at least four `clk` cycles plus four `apb_pclk` cycles (109 ns at the rated clocks); take the new `views/drw.lef`, whose pins are unchanged, and keep every SoC wire off TopMetal1 over the block; new GDS, netlist, SPEF, models and constraints | abstract with TopMetal1 open between the stripes |
 | spares used | 9 of 336 (release 1.4's five, and `sg13g2_inv_2`, two `sg13g2_nand2_1` and `sg13g2_buf_2` of cluster 25), and ten pins of existing gates | 5 and one pin |
 | nets routed again against release 1.3, cells changed | 36 (19 of each revision, two tie nets in both), no cell added, removed, moved or resized | 19 |
 | layers changed | new wires on Metal1 to Metal3, old wires removed on Metal1 to Metal5 (one Via4 of `core_ready_sync`), TopVia1 and up unchanged | Metal1 to Metal4 |
